@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was read against the requirements by engineers who had no part in it. Each row is a
+fault that they showed with a concrete case, its severity, what the specification now says,
+and the bench run or flow run that covers it. Bench runs are named by their case in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The cell table summed to 35,060 at 24 lags, and a lag is about 600 cells on this kit,
+       which has no adder cells. Sizing to 32,000 cells then gives 16 to 20 lags, where the
+       partial load is 54 to 63% of full load because the replica path runs in both.
+     - serious
+     - Cell table corrected to about 43,700 cells at 24 lags. ``LAGS`` is set at the first
+       synthesis to the value nearest 32,000 cells unless the partial-load estimate there
+       exceeds 45%, and then to the smallest value that meets 45%.
+     - Trial synthesis and three-workload power estimate in ``runs/``
+   * - 2
+     - A core reset just after the acknowledge cleared the read data, and the bridge completed
+       with zero and no error. An APB reset just after the request cleared the held address,
+       and the core acted on address 0.
+     - serious
+     - Holding registers have no reset, only the handshake is reset, and the bridge waits for
+       the acknowledge low after its own reset. The specification gives the outcome in each
+       phase.
+     - ``resets``
+   * - 3
+     - Tap chains shifted on the replica's own valid, about 13 cycles after the reflected
+       sample, so one missing slot in the stream shifted every lag.
+     - moderate
+     - Taps shift on the valid that loads R4 and take the replica from a FIFO that the delay
+       line fills ahead by sample index.
+     - ``gaps``
+   * - 4
+     - Settings applied register by register, so a delay and a Doppler write 200 ns apart could
+       straddle a boundary and give a dump with a mixed setting.
+     - moderate
+     - A commit register arms the whole set, and each dump header carries a settings count.
+     - ``settings``, ``race``
+   * - 5
+     - Shadow gates sat under the channel gate, so a channel disabled at a boundary never
+       drained its last dump, and one chain through both channels let a disabled RHCP block
+       LHCP.
+     - moderate
+     - One shadow chain per channel, exiting at lag 0, with its own gate for capture and
+       drain. The writer writes zeros for lags and channels that were off.
+     - ``partial``, ``reenable``
+   * - 6
+     - R4 copies serve groups of 8 lags, so with 12 lags on, lags 12 to 15 shared a live copy
+       and their multipliers still toggled.
+     - moderate
+     - Each lag's reflected operand passes an AND with its enable outside the accumulate loop.
+     - Toggle count of disabled lags' multiplier inputs in the ``partial`` activity
+   * - 7
+     - Port registers must sit within 0.5 ns of the mean clock arrival, but most registers sit
+       two gate levels down while the sample port register is shallow.
+     - moderate
+     - The tree is balanced across gate levels, with the port registers aimed at the mean.
+     - Clock arrival report after clock tree synthesis
+   * - 8
+     - A dump shorter than the shadow drain reloads the shadows while words are leaving.
+     - minor
+     - Dump lengths below ``LAGS + 1`` end with ``pslverr``.
+     - ``errors``
+   * - 9
+     - A coarse delay below the replica pipeline's latency reads data 8,192 samples old.
+     - minor
+     - Coarse delays outside 32 to 8,160 end with ``pslverr``.
+     - ``errors``
+   * - 10
+     - APB pins in the west 520 um and two dump SRAMs need 1,713 um of south edge, more than
+       the smaller outline gives.
+     - minor
+     - Dump SRAMs start near x = 300 um, with the south pins in the west 280 um.
+     - Floorplan check in CI
+   * - 11
+     - The stage budget was 7.4 ns, but scan flop clock-to-output and setup leave 6.9 ns, and
+       the 256 x 48 inputs need up to 1.08 ns of hold at the slow corner.
+     - minor
+     - Budgets corrected.
+     - Placed timing at the slow corner
+   * - 12
+     - With 1,000-sample dumps and an 8-sample read-ahead, a commit arriving at sample 995 was
+       past the boundary for the delay line but not for the correlator. The dump was labelled
+       with the new settings but correlated at the old delay.
+     - serious
+     - The commit is taken once, at the decision sample 16 before the boundary, and every unit
+       applies the same set at the boundary sample. The committed set stays locked until the
+       correlator has taken it.
+     - ``race``
+   * - 13
+     - With only pending and active copies, a delay written after a commit but before the
+       boundary was applied with the Doppler of the earlier commit, a pair the host never
+       committed.
+     - serious
+     - A commit copies the pending set into a committed set, which later writes never reach.
+     - ``settings``
+   * - 14
+     - Dump length was not held pending. Shortening it in mid-dump could wrap the sample
+       counter past 57,500 samples and overflow the accumulators, or end the dump after the
+       delay line had already fetched for the old length.
+     - moderate
+     - Dump length is one of the committed settings and changes only at a boundary, for the
+       delay line and the accumulators alike.
+     - ``settings``
+   * - 15
+     - Lags re-enabled after a period off correlated against tap contents frozen when they
+       were switched off, for up to ``k`` products of lag ``k``.
+     - moderate
+     - At the first sample of a dump, a tap input that comes from a lag inactive in the
+       previous dump is replaced by zero.
+     - ``reenable``
+   * - 16
+     - The adaptive gain of a block was meant to apply from the next block's first sample, but
+       that sample can arrive two cycles after the last one of the block, before the power sum
+       and the new gain are ready.
+     - minor
+     - The gain of block ``B`` is computed from the power of block ``B - 2``.
+     - ``workload``

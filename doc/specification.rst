@@ -1,0 +1,435 @@
+Bantry-CRE specification
+========================
+
+Bantry-CRE is the clean-replica correlation engine of an airborne GNSS-reflectometry
+receiver. It takes one 72-bit sample stream from the ADC interface, forms a replica of the
+direct signal from four up-looking elements, filters and normalizes it, and delays it by a
+programmable number of samples. The delayed replica is rotated by a differential-Doppler NCO
+and cross-correlated with the two nadir channels, LHCP and RHCP, over ``LAGS`` lags each.
+Dumps of the lag sums go to a ping-pong buffer that the host reads over APB on its own clock.
+
+The block is one flat IHP SG13G2 hard macro named ``cre``. The core clock ``clk`` runs at
+115 MHz and the APB clock ``pclk`` at 50 MHz, asynchronous to each other. Samples arrive at
+most once every two ``clk`` cycles (57.5 Msps).
+
+The planned size is ``LAGS = 24``. The lag count per channel is a parameter of the RTL
+(16 to 32), and every figure below that depends on it is written in terms of ``LAGS``.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_data ──R1──┬── beamformer ── FIR ── direct normalizer ── delay line ── NCO ── FIFO ──┐
+                  │                                                                          │
+                  ├── LHCP normalizer (R2, R3) ── R4 ── lags 0..LAGS-1 (R5, R6) ◄── taps ◄───┤
+                  └── RHCP normalizer (R2, R3) ── R4 ── lags 0..LAGS-1 (R5, R6) ◄── taps ◄───┘
+                                                                  │
+                                                      shadows ── dump writer ── bank 0 / bank 1 ── APB
+
+Every sample that the input port accepts gets an index ``n``, counted from 0 for the first
+sample accepted after the core reset. All alignment in the block is by sample index, never by
+cycle, so gaps in the stream change no result.
+
+Sample format
+-------------
+
+``smp_data`` carries six complex fields of 6-bit two's-complement I and Q.
+
+========  ==========  ==========
+Field     I bits      Q bits
+========  ==========  ==========
+``x0``    5:0         11:6
+``x1``    17:12       23:18
+``x2``    29:24       35:30
+``x3``    41:36       47:42
+LHCP      53:48       59:54
+RHCP      65:60       71:66
+========  ==========  ==========
+
+A sample is offered when ``smp_valid`` is high at a rising edge of ``clk``. The input port
+accepts it unless the port accepted a sample in the previous cycle. A sample offered in the
+cycle right after an accepted one is dropped, gets no index, and sets ``ERRORS.rate``. For
+example, ``smp_valid`` high in three consecutive cycles accepts the first and third samples.
+
+Arithmetic conventions
+----------------------
+
+All values are two's complement unless the text says unsigned. ``floor`` is the arithmetic
+shift right. ``sat(lo, hi, v)`` clips ``v`` to the range from ``lo`` to ``hi``. Rounding is
+always half up, written as ``floor((v + 2^(s-1)) / 2^s)`` for a shift by ``s`` bits. Complex
+values are written ``a + jb``, with I as the real part.
+
+Replica path
+------------
+
+Beamformer
+~~~~~~~~~~
+
+Each element ``k`` (0 to 3) has a complex weight ``w_k`` with 10-bit I and Q from register
+``WEIGHT_k``. The beam sample is
+
+.. code-block:: text
+
+   s   = sum over k of x_k * w_k                      (complex product, 19 bits)
+   b_I = sat(-2048, 2047, floor((s_I + 32) / 64))
+   b_Q = sat(-2048, 2047, floor((s_Q + 32) / 64))
+
+FIR filter
+~~~~~~~~~~
+
+The filter has 16 taps with symmetric coefficients. ``COEF_0`` to ``COEF_7`` hold 10-bit
+values ``c_0`` to ``c_7``, and tap ``i`` uses ``h_i = c_i`` for ``i`` below 8 and
+``h_i = c_(15-i)`` above. I and Q are filtered alike.
+
+.. code-block:: text
+
+   u[m] = sum over i = 0..15 of h_i * b[m - i]
+   f[m] = sat(-2048, 2047, floor((u[m] + 256) / 512))
+
+The history ``b[m - i]`` holds the beam samples of the last 16 samples that the replica path
+processed. It starts at zero after the core reset and is frozen while the replica path is off,
+so after a pause the filter resumes with the samples from before the pause.
+
+Direct normalizer
+~~~~~~~~~~~~~~~~~
+
+The direct normalizer scales the filter output by an unsigned 12-bit gain ``g`` and
+requantizes it to the 4-bit replica sample ``r[m]``:
+
+.. code-block:: text
+
+   r_I[m] = sat(-8, 7, floor((f_I[m] * g + 8192) / 16384))
+   r_Q[m] = sat(-8, 7, floor((f_Q[m] * g + 8192) / 16384))
+
+Adaptive gain
+~~~~~~~~~~~~~
+
+Each of the three normalizers estimates its output power over blocks of 1,024 samples and
+updates its gain. Blocks count the samples that the normalizer has processed since the core
+reset, so block ``B`` holds its samples ``1024 B`` to ``1024 B + 1023``. The block power is
+
+.. code-block:: text
+
+   P(B) = sum over the block of (y_I^2 + y_Q^2)      (y is the normalizer's output)
+
+Every sample of block ``B`` uses gain ``g(B)``. Blocks 0 and 1 use the register value. For
+``B`` of 2 and above, when the normalizer's bit in ``AGC`` is set,
+
+.. code-block:: text
+
+   g(B) = max(1, g(B-1) - floor(g(B-1) / 16) - 1)      if P(B-2) > HIGH
+   g(B) = min(4095, g(B-1) + floor(g(B-1) / 16) + 1)   if P(B-2) < LOW
+   g(B) = g(B-1)                                        otherwise
+
+and ``g(B) = g(B-1)`` when the bit is clear. The update uses the power of the block before
+last because the last sample of a block can arrive two cycles before the first sample of the
+next, which is too short to sum the power and form a new gain.
+
+===================  =======  ======
+Normalizer           LOW      HIGH
+===================  =======  ======
+Direct (4-bit)       8,192    32,768
+Reflected (3-bit)    2,048    8,192
+===================  =======  ======
+
+The current gain is read from ``GAIN_DIRECT``, ``GAIN_LHCP`` or ``GAIN_RHCP``. A write to
+one of them sets the gain. The gains are quasi-static: the host writes them while the
+normalizer is off. A gain written while the normalizer runs takes effect at a sample that this
+specification does not fix, and the adaptation goes on from the written value.
+
+Delay line
+~~~~~~~~~~
+
+The delay line stores the replica samples ``r[m]`` of the last 8,192 indices in four
+512 x 32 SRAMs, four samples to a word (sample ``m`` in byte ``m mod 4`` of word
+``floor(m / 4) mod 2048``, I in the low nibble). It writes a word once its fourth sample
+is known, and reads one word for every four replica samples that it delivers.
+
+For reflected sample ``n``, with coarse delay ``D`` active for ``n``, the delay line
+delivers replica index ``n - D``. That replica sample counts as written only when the replica
+path processed index ``n - D`` in its current run, that is, when the replica path has been on
+without a break from some sample ``m_on`` at or before ``n - D``. Any other location reads as
+zero, which keeps the result independent of the SRAMs' power-up contents and of older runs.
+
+Coarse delays range from 32 to 8,160 samples. The lower end covers the replica pipeline, one
+packed word and the read-ahead, and the upper end keeps the read behind the write by more than
+the read-ahead.
+
+NCO
+~~~
+
+The NCO holds a 32-bit phase ``phi``, which is zero after the core reset. For every
+reflected sample ``n`` on which the replica path is on, the delivered sample ``q = r[n - D]``
+(or zero) is rotated by the phase, and the phase then advances by the 32-bit Doppler word
+``F`` active for ``n``, modulo 2^32. While the replica path is off the phase holds. The phase
+index ``p`` is ``phi[31:27]``, and the table gives ``C_p`` for ``p`` from 0 to 8.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+p      0     1     2     3     4     5     6     7     8
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+C_p    127   125   117   106   90    71    49    25    0
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The rest of the table follows from ``S_p = C_(8-p)`` for ``p`` up to 8, and from
+``(C, S)`` at ``p + 8`` being ``(-S_p, C_p)`` at ``p``. These are ``127 cos(2 pi p / 32)``
+and ``127 sin(2 pi p / 32)`` rounded to the nearest integer. The rotated sample is
+
+.. code-block:: text
+
+   z_I[n] = sat(-8, 7, floor((q_I * C_p - q_Q * S_p + 64) / 128))
+   z_Q[n] = sat(-8, 7, floor((q_I * S_p + q_Q * C_p + 64) / 128))
+
+Reflected path
+--------------
+
+The LHCP and RHCP samples pass their own normalizers, with the gain and adaptation rules
+above, into 3-bit samples:
+
+.. code-block:: text
+
+   y_I[n] = sat(-4, 3, floor((x_I[n] * g + 512) / 1024))
+   y_Q[n] = sat(-4, 3, floor((x_Q[n] * g + 512) / 1024))
+
+A reflected normalizer runs, and counts its samples and blocks, only on samples on which its
+channel is on.
+
+From the input port to the accumulators the reflected path is exactly six register stages,
+because the firmware's delay model carries this offset:
+
+=====  ====================================================
+Stage  Register
+=====  ====================================================
+R1     Input port register
+R2     Normalizer product
+R3     Normalized 3-bit sample
+R4     Broadcast register, copied next to each group of lags
+R5     Lag product
+R6     Lag accumulator
+=====  ====================================================
+
+Correlator
+----------
+
+Tap chains
+~~~~~~~~~~
+
+Each channel has its own chain of ``LAGS`` taps ``t[0]`` to ``t[LAGS-1]``, all zero after
+the core reset. A channel with lag count ``L`` uses lags 0 to ``L - 1``. On every sample
+``n`` on which the channel is on, its active lags shift:
+
+.. code-block:: text
+
+   t[0] <- z[n]
+   t[k] <- t[k-1]      for 1 <= k < L
+
+Taps of inactive lags, and all taps of a channel that is off, hold. At the first sample of a
+dump, ``t[k-1]`` is replaced by zero for every ``k`` whose lag ``k - 1`` was inactive in the
+previous dump (its channel off, or ``k - 1`` at or above that dump's lag count), so a lag
+that is switched on never sees a frozen sample. For the first dump after the core reset every
+lag counts as inactive in the previous dump.
+
+In steady settings tap ``k`` holds ``z[n - k]``, so lag ``k`` correlates reflected sample
+``n`` with replica index ``n - D - k``. After a change of delay or Doppler, lag ``k`` still
+holds samples delivered with the old settings for the first ``k`` samples of the new dump.
+This is intended, and the model reproduces it.
+
+Products and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lag ``k`` of a channel that is on multiplies the channel's sample by the conjugate of its tap
+after the shift:
+
+.. code-block:: text
+
+   p_I = y_I * t_I + y_Q * t_Q
+   p_Q = y_Q * t_I - y_I * t_Q
+
+Each lag keeps 23-bit I and Q accumulators. On the first sample of a dump an accumulator
+loads the product alone, and on every later sample it adds the product. A product component
+lies within plus and minus 64, and a dump has at most 57,500 samples, so a sum stays within
+plus and minus 3,680,000, below 2^22. This bound holds only because the NCO requantizes the
+replica to 4 bits and dump lengths above 57,500 are refused.
+
+At the boundary the old sums move to a shadow register in the same clock edge, so no sample
+is lost, and the shadows then drain to the dump writer one word a cycle.
+
+Dumps and settings
+------------------
+
+Dump boundaries
+~~~~~~~~~~~~~~~
+
+Sample 0 starts dump 0. Each dump lasts the dump length that is active for it, and the next
+dump starts with the following sample. Dump lengths range from ``LAGS + 1`` to 57,500
+samples. The lower end leaves time for the shadows to drain before the next capture, and the
+upper end keeps the accumulators from overflowing.
+
+Settings
+~~~~~~~~
+
+The dump settings are the coarse delay, the Doppler word, the two channel enables with their
+lag counts, and the dump length. The replica path is on exactly when at least one channel is
+on. After the core reset the active settings are all channels off, delay 32, Doppler 0, lag
+counts ``LAGS`` and dump length 64.
+
+The host writes new values into the pending registers, which have no effect of their own.
+A write of 1 to ``COMMIT.commit`` copies the whole pending set into the committed set and arms
+it. Pending registers may be written again at once, and later writes never reach the
+committed set. A commit while one is still armed ends with ``pslverr`` and has no effect.
+
+An armed commit is taken at a decision sample, the sample 16 before a dump boundary. If the
+commit is armed in the cycle in which that sample is accepted, or earlier, the committed set
+becomes active for the whole dump that starts at the boundary, in every unit at once: the
+front end, the delay line, the NCO, the tap chains, the accumulators and the dump header. If
+it is armed later, it waits for the next boundary. ``STATUS.armed`` stays set until the first
+sample of that dump has reached the correlator, which is at most 4 cycles after it is accepted.
+The settings count in ``SETTINGS`` advances by one for each commit taken, and every dump
+header carries the count in effect for the dump.
+
+A delay change moves the replica index at the boundary. For the dump's first sample ``n_B``
+the delay line delivers ``r[n_B - D_new]``, and the index then advances by one per sample.
+
+Dump contents
+~~~~~~~~~~~~~
+
+At the end of a dump in which at least one channel was on, the dump writer puts
+``2 LAGS + 1`` words of 48 bits into a bank: a header, then LHCP lags 0 to ``LAGS - 1``,
+then RHCP lags 0 to ``LAGS - 1``. A lag that was inactive in the dump, or a lag of a channel
+that was off, is written as zero. A dump in which both channels were off is not written.
+
+======  ===================================================================
+Bits    Header field
+======  ===================================================================
+15:0    Dump number, counting every dump since the core reset, modulo 2^16
+23:16   Settings count in effect for the dump, modulo 2^8
+40:24   Dump length in samples
+41      LHCP on in the dump
+42      RHCP on in the dump
+47:43   Zero
+======  ===================================================================
+
+A lag word holds the I sum in bits 23:0 and the Q sum in bits 47:24, each sign-extended to
+24 bits.
+
+Banks and interrupt
+~~~~~~~~~~~~~~~~~~~
+
+The two 256 x 48 SRAMs are banks. At any time one bank belongs to the dump writer and the
+other either belongs to the host or is free. A bank holds ``floor(256 / (2 LAGS + 1))``
+dumps (5 for ``LAGS = 24``), and dump ``d`` of a bank starts at word ``d (2 LAGS + 1)``.
+
+* When a dump is complete and the host bank is free, the banks swap at once. The host then owns
+  the bank with its dumps, ``irq`` is set, and the writer starts the other bank empty.
+* When a dump is complete and the host still owns its bank, the writer keeps filling its own.
+* When a dump ends and the writer's bank has no room for another, the dump is dropped. The
+  drop counter advances and ``ERRORS.overflow`` is set. The accumulators go on as usual.
+* When the host releases its bank (``BANK.release``), ``irq`` clears. If the writer's bank
+  holds complete dumps and no dump is being written, the banks swap at once and ``irq`` is set
+  again. If a dump is being written, the swap follows its last word.
+
+A dump takes ``2 LAGS + 1`` cycles to write. The host must read and release a bank of
+``floor(256 / (2 LAGS + 1))`` dumps before the writer's bank fills as well, or dumps are
+dropped. With ``LAGS = 24`` and short dumps of 25 samples the host would have to read 490
+words every 2.2 us, which APB can't, so short dumps are for tests and dumps are usually 1 ms.
+
+Host interface
+--------------
+
+The host interface is APB (AMBA 3, with ``pready`` and ``pslverr``) on ``pclk``. The
+register map, the dump window and the access rules are in the interface description. All
+registers and both banks live in the ``clk`` domain, and every access crosses the clock
+boundary through the bridge described below.
+
+Bridge
+~~~~~~
+
+The bridge captures address, direction and write data in the setup phase into holding
+registers and raises a request. The core side sees the request through a two-flop
+synchronizer, performs the access, puts the read data and the error flag into its own holding
+registers and raises an acknowledge. The bridge sees the acknowledge through a two-flop
+synchronizer, completes the transfer with ``pready`` and drops the request, and the core then
+drops the acknowledge. The holding registers have no reset, because the handshake qualifies
+them and a reset of one side must not change data that the other side still samples. The
+bridge raises a new request only after it has seen the acknowledge low. A transfer takes
+about 5 ``pclk`` cycles plus 3 ``clk`` cycles, and ``pready``, ``prdata`` and ``pslverr``
+come from flops.
+
+``irq`` and a core-in-reset flag reach ``pclk`` through two-flop synchronizers.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own domain, and in test
+mode the synchronizer is bypassed so that scan controls every reset. Each reset must be held
+low for at least 160 ns, which is 8 ``pclk`` and 18 ``clk`` cycles, enough for the
+core-in-reset flag to reach the bridge and for the bridge to drop a pending request.
+
+A core reset returns every ``clk`` register to its reset value: settings, sample and dump
+counts, gains, tap chains, accumulators and banks. The SRAM contents stay, and nothing reads
+them before writing (the delay-line zero rule, and no host bank after the reset). The input
+port accepts no sample while the core is in reset, and index 0 goes to the first sample that
+is accepted after the synchronizer releases.
+
+An APB reset returns the bridge and its synchronizers to idle and clears ``irq``, which
+follows the core's state again 2 to 3 ``pclk`` cycles after the release. The core is not
+affected.
+
+The outcome of an access that meets a reset:
+
+========================================  =====================================================
+Case                                      Outcome
+========================================  =====================================================
+Core reset before the request is raised   ``pslverr``, no effect
+Core reset while the request is up        ``pslverr``, or normal completion if the acknowledge
+                                          had already reached the bridge. A write that took
+                                          effect is undone by the reset in either case
+Access in the first 2 ``pclk`` cycles     ``pslverr``, no effect, because the flag is still set
+after ``rst_n`` rises
+Access from the 5th ``pclk`` cycle after  Normal
+``rst_n`` rises
+APB reset while the request is up         The core performs the access in full, with its own
+                                          address and data, or not at all. The host gets no
+                                          answer, since its side is in reset
+Access in the first cycle after           Held with ``pready`` low until the bridge leaves
+``presetn`` rises                         reset and sees the acknowledge low, then normal
+Both resets together                      As the core reset, and the bridge restarts idle
+========================================  =====================================================
+
+Clocks and test
+---------------
+
+========  =========================  =======================  ============================
+Clock     Function mode (``func``)   Scan shift (``shift``)   Domain
+========  =========================  =======================  ============================
+``clk``   8.695 ns (115 MHz)         40 ns (25 MHz)           Datapath, registers, banks
+``pclk``  20 ns (50 MHz)             40 ns (25 MHz)           APB bridge
+========  =========================  =======================  ============================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. ``test_mode`` and
+``scan_en`` are 0 in ``func`` and 1 in ``shift``. The design has full scan with eight chains
+that never mix ``clk`` and ``pclk``. The scan ports stand in the RTL with ``scan_out`` tied
+low, and the flow stitches the chains. The clock gates take ``scan_en`` on their test enable.
+
+Clock gating
+------------
+
+Every register group with one enable sits behind one clock gate, so a disabled unit has no
+clock. The replica path has a gate, each reflected channel has one, and each correlator
+channel has one with a gate for every lag's taps, product and accumulators below it. The
+shadows of each channel form their own chain with its own gate, which is enabled at the
+capture and for the drain of a dump in which the channel was on, whatever the new settings
+are. A lag's reflected operand passes an AND with the lag's enable ahead of the multiplier,
+so a disabled lag has both multiplier operands still.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle with a 200 x 200 um keep-out in the north-east corner for the
+chip's process and temperature monitor. The keep-out holds no cells and no routing, and the
+power grid stops at its edge. The four delay-line SRAMs form a 2 x 2 block in the north-west
+corner, the two dump SRAMs sit along the south edge with their pins facing north, and the
+correlator fills the centre and east. The sample stream enters on the west edge and every
+other pin is on the south edge. The outline is fixed at RTL freeze from the measured area at
+53% utilization, counted as standard cells plus macros over the core less the keep-out.
