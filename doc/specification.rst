@@ -369,8 +369,9 @@ core-in-reset flag to reach the bridge and for the bridge to drop a pending requ
 A core reset returns every ``clk`` register to its reset value: settings, sample and dump
 counts, gains, tap chains, accumulators and banks. The SRAM contents stay, and nothing reads
 them before writing (the delay-line zero rule, and no host bank after the reset). The input
-port accepts no sample while the core is in reset, and index 0 goes to the first sample that
-is accepted after the synchronizer releases.
+port accepts no sample while the core is in reset, nor in the first three cycles after the
+synchronizer releases, which gives the delay line time to start its read-ahead. Index 0 goes to
+the first sample accepted after that.
 
 An APB reset returns the bridge and its synchronizers to idle and clears ``irq``, which
 follows the core's state again 2 to 3 ``pclk`` cycles after the release. The core is not
@@ -394,7 +395,10 @@ APB reset while the request is up         The core performs the access in full, 
                                           answer, since its side is in reset
 Access in the first cycle after           Held with ``pready`` low until the bridge leaves
 ``presetn`` rises                         reset and sees the acknowledge low, then normal
-Both resets together                      As the core reset, and the bridge restarts idle
+Both resets together                      As the core reset while they are low. An access in
+                                          the first 4 ``pclk`` cycles after the release is held
+                                          and then ends either with ``pslverr`` and no effect or
+                                          normally, depending on the phase of the clocks
 ========================================  =====================================================
 
 Clocks and test

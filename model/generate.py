@@ -359,8 +359,9 @@ def case_resets(lags, seed):
     case.run_into_dump(quiet)
 
     # Both together
+    # The first access after both resets end may meet the core-in-reset flag or not, depending
+    # on the clock phases, so the bench judges it and the case waits 150 samples.
     case.reset("both")
-    case.refused_read(ID)
     case.offer(150)
     case.pause()
     case.read(SETTINGS)

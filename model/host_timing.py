@@ -52,6 +52,7 @@ def estimate(case, transfer_cycles):
     words_read = 0
     release_at = None
     reset_release = None
+    reset_kind = None
     accesses_since_reset = 0
     arm_times = {}
 
@@ -101,7 +102,7 @@ def estimate(case, transfer_cycles):
                 if op.kind in ("W", "R"):
                     if reset_release is not None:
                         accesses_since_reset += 1
-                        if accesses_since_reset == 1 and t != reset_release:
+                        if accesses_since_reset == 1 and reset_kind == "core" and t != reset_release:
                             result.problems.append(f"{op.text} is not the first access after the reset")
                         if accesses_since_reset == 2 and t < reset_release + late_access:
                             result.problems.append(f"{op.text} starts too soon after a core reset")
@@ -119,6 +120,7 @@ def estimate(case, transfer_cycles):
                         if captures or writer_count or writing_until is not None:
                             result.problems.append(f"{op.text} loses a dump")
                         reset_release = busy_until
+                        reset_kind = op.args[0]
                         accesses_since_reset = 0
                         if offered < len(lines) and next_offer < busy_until + RESET_SETTLE + 4:
                             result.problems.append(f"{op.text}: a sample follows too soon")

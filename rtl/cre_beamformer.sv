@@ -1,0 +1,165 @@
+// The beamformer multiplies each of the four direct elements by its 10-bit complex weight, sums
+// the products and rounds the sum to 12 bits (stages B1 to B3). Samples arrive at most every
+// second cycle, so one set of eight multipliers forms the I part in the cycle a sample arrives
+// and the Q part in the next, and each stage carries I and Q in consecutive cycles. The input
+// data must hold for the cycle after in_valid, which the input port guarantees.
+
+module cre_beamformer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        in_valid,
+    input  logic [47:0] in_data,
+    input  logic [39:0] weight_i,
+    input  logic [39:0] weight_q,
+    output logic        out_valid,
+    output logic [11:0] out_i,
+    output logic [11:0] out_q
+);
+
+    logic               second_part;
+    logic               product_load;
+    logic               product_valid;
+    logic               product_part;
+    logic signed [16:0] element_sum [4];
+    logic signed [16:0] element_product [4];
+    logic               sum_valid;
+    logic               sum_part;
+    logic signed [18:0] beam_sum;
+    logic signed [18:0] beam_offset;
+    logic signed [12:0] beam_rounded;
+    logic signed [11:0] beam_saturated;
+    logic               product_clk;
+    logic               sum_clk;
+    logic               out_i_clk;
+    logic               out_q_clk;
+
+    // Beat control
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_part   <= 1'b0;
+            product_valid <= 1'b0;
+            product_part  <= 1'b0;
+            sum_valid     <= 1'b0;
+            sum_part      <= 1'b0;
+            out_valid     <= 1'b0;
+        end else begin
+            second_part   <= in_valid;
+            product_valid <= product_load;
+            product_part  <= second_part;
+            sum_valid     <= product_valid;
+            sum_part      <= product_part;
+            out_valid     <= sum_valid & sum_part;
+        end
+    end
+
+    assign product_load = in_valid | second_part;
+
+    // B1 element products
+    // The I part is x_i w_i - x_q w_q and the Q part x_i w_q + x_q w_i, so the beats swap the
+    // weights, and the I beat subtracts by adding the inverted product and a carry of one.
+    for (genvar k = 0; k < 4; k++) begin : g_element
+        logic signed [5:0]  element_i;
+        logic signed [5:0]  element_q;
+        logic signed [9:0]  element_weight_i;
+        logic signed [9:0]  element_weight_q;
+        logic signed [9:0]  weight_first;
+        logic signed [9:0]  weight_second;
+        logic signed [15:0] product_first;
+        logic signed [15:0] product_second;
+        logic signed [16:0] product_addend;
+
+        assign element_i        = in_data[12*k +: 6];
+        assign element_q        = in_data[12*k + 6 +: 6];
+        assign element_weight_i = weight_i[10*k +: 10];
+        assign element_weight_q = weight_q[10*k +: 10];
+        assign weight_first     = second_part ? element_weight_q : element_weight_i;
+        assign weight_second    = second_part ? element_weight_i : element_weight_q;
+        assign product_first    = weight_first * element_i;
+        assign product_second   = weight_second * element_q;
+        assign product_addend   = second_part ? 17'(product_second) : ~17'(product_second);
+
+        assign element_product[k] = 17'(product_first) + product_addend + 17'(!second_part);
+    end
+
+    cre_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_load),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 4; k++) begin
+                element_sum[k] <= '0;
+            end
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                element_sum[k] <= element_product[k];
+            end
+        end
+    end
+
+    // B2 sum over elements
+    cre_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beam_sum <= '0;
+        end else begin
+            beam_sum <= 19'(element_sum[0]) + 19'(element_sum[1])
+                      + 19'(element_sum[2]) + 19'(element_sum[3]);
+        end
+    end
+
+    // B3 round half up and saturate
+    assign beam_offset  = beam_sum + 19'sd32;
+    assign beam_rounded = beam_offset[18:6];
+
+    always_comb begin
+        if (beam_rounded > 13'sd2047) begin
+            beam_saturated = 12'sd2047;
+        end else if (beam_rounded < -13'sd2048) begin
+            beam_saturated = -12'sd2048;
+        end else begin
+            beam_saturated = 12'(beam_rounded);
+        end
+    end
+
+    cre_clock_gate u_out_i_gate (
+        .clk         (clk),
+        .enable      (sum_valid & ~sum_part),
+        .test_enable (test_enable),
+        .gated_clk   (out_i_clk)
+    );
+
+    cre_clock_gate u_out_q_gate (
+        .clk         (clk),
+        .enable      (sum_valid & sum_part),
+        .test_enable (test_enable),
+        .gated_clk   (out_q_clk)
+    );
+
+    always_ff @(posedge out_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_i <= '0;
+        end else begin
+            out_i <= beam_saturated;
+        end
+    end
+
+    always_ff @(posedge out_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_q <= '0;
+        end else begin
+            out_q <= beam_saturated;
+        end
+    end
+
+endmodule

@@ -1,0 +1,231 @@
+// The filter is a 16-tap FIR with symmetric 10-bit coefficients on the beam samples (stages F1
+// to F4): pre-adders fold the symmetric taps, eight multipliers form the products, an adder
+// tree sums them and the sum is rounded to 12 bits. Like the beamformer it shares one datapath
+// between I and Q, with I in the cycle of in_valid and Q in the next, so in_q must hold one
+// cycle longer than in_i. The histories shift only when a sample arrives.
+
+module cre_fir (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        in_valid,
+    input  logic [11:0] in_i,
+    input  logic [11:0] in_q,
+    input  logic [79:0] coef,
+    output logic        out_valid,
+    output logic [11:0] out_i,
+    output logic [11:0] out_q
+);
+
+    logic               second_part;
+    logic               fold_load;
+    logic               fold_valid;
+    logic               fold_part;
+    logic               product_valid;
+    logic               product_part;
+    logic               sum_valid;
+    logic               sum_part;
+    logic signed [11:0] history_i [15];
+    logic signed [11:0] history_q [15];
+    logic signed [11:0] tap [16];
+    logic signed [12:0] fold_next [8];
+    logic signed [12:0] fold [8];
+    logic signed [22:0] product_next [8];
+    logic signed [22:0] product [8];
+    logic signed [25:0] filter_sum;
+    logic signed [25:0] filter_offset;
+    logic signed [16:0] filter_rounded;
+    logic signed [11:0] filter_saturated;
+    logic               history_i_clk;
+    logic               history_q_clk;
+    logic               fold_clk;
+    logic               product_clk;
+    logic               sum_clk;
+    logic               out_i_clk;
+    logic               out_q_clk;
+
+    // Beat control
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_part   <= 1'b0;
+            fold_valid    <= 1'b0;
+            fold_part     <= 1'b0;
+            product_valid <= 1'b0;
+            product_part  <= 1'b0;
+            sum_valid     <= 1'b0;
+            sum_part      <= 1'b0;
+            out_valid     <= 1'b0;
+        end else begin
+            second_part   <= in_valid;
+            fold_valid    <= fold_load;
+            fold_part     <= second_part;
+            product_valid <= fold_valid;
+            product_part  <= fold_part;
+            sum_valid     <= product_valid;
+            sum_part      <= product_part;
+            out_valid     <= sum_valid & sum_part;
+        end
+    end
+
+    assign fold_load = in_valid | second_part;
+
+    // Sample histories
+    cre_clock_gate u_history_i_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_enable),
+        .gated_clk   (history_i_clk)
+    );
+
+    cre_clock_gate u_history_q_gate (
+        .clk         (clk),
+        .enable      (second_part),
+        .test_enable (test_enable),
+        .gated_clk   (history_q_clk)
+    );
+
+    always_ff @(posedge history_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int j = 0; j < 15; j++) begin
+                history_i[j] <= '0;
+            end
+        end else begin
+            history_i[0] <= in_i;
+            for (int j = 1; j < 15; j++) begin
+                history_i[j] <= history_i[j-1];
+            end
+        end
+    end
+
+    always_ff @(posedge history_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int j = 0; j < 15; j++) begin
+                history_q[j] <= '0;
+            end
+        end else begin
+            history_q[0] <= in_q;
+            for (int j = 1; j < 15; j++) begin
+                history_q[j] <= history_q[j-1];
+            end
+        end
+    end
+
+    // F1 symmetric pre-adders
+    assign tap[0] = second_part ? in_q : in_i;
+
+    for (genvar j = 1; j < 16; j++) begin : g_tap
+        assign tap[j] = second_part ? history_q[j-1] : history_i[j-1];
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_fold
+        assign fold_next[k] = tap[k] + tap[15-k];
+    end
+
+    cre_clock_gate u_fold_gate (
+        .clk         (clk),
+        .enable      (fold_load),
+        .test_enable (test_enable),
+        .gated_clk   (fold_clk)
+    );
+
+    always_ff @(posedge fold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 8; k++) begin
+                fold[k] <= '0;
+            end
+        end else begin
+            for (int k = 0; k < 8; k++) begin
+                fold[k] <= fold_next[k];
+            end
+        end
+    end
+
+    // F2 products
+    for (genvar k = 0; k < 8; k++) begin : g_product
+        logic signed [9:0] coefficient;
+
+        assign coefficient     = coef[10*k +: 10];
+        assign product_next[k] = fold[k] * coefficient;
+    end
+
+    cre_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (fold_valid),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 8; k++) begin
+                product[k] <= '0;
+            end
+        end else begin
+            for (int k = 0; k < 8; k++) begin
+                product[k] <= product_next[k];
+            end
+        end
+    end
+
+    // F3 adder tree
+    cre_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_sum <= '0;
+        end else begin
+            filter_sum <= 26'(product[0]) + 26'(product[1]) + 26'(product[2]) + 26'(product[3])
+                        + 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]);
+        end
+    end
+
+    // F4 round half up and saturate
+    assign filter_offset  = filter_sum + 26'sd256;
+    assign filter_rounded = filter_offset[25:9];
+
+    always_comb begin
+        if (filter_rounded > 17'sd2047) begin
+            filter_saturated = 12'sd2047;
+        end else if (filter_rounded < -17'sd2048) begin
+            filter_saturated = -12'sd2048;
+        end else begin
+            filter_saturated = 12'(filter_rounded);
+        end
+    end
+
+    cre_clock_gate u_out_i_gate (
+        .clk         (clk),
+        .enable      (sum_valid & ~sum_part),
+        .test_enable (test_enable),
+        .gated_clk   (out_i_clk)
+    );
+
+    cre_clock_gate u_out_q_gate (
+        .clk         (clk),
+        .enable      (sum_valid & sum_part),
+        .test_enable (test_enable),
+        .gated_clk   (out_q_clk)
+    );
+
+    always_ff @(posedge out_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_i <= '0;
+        end else begin
+            out_i <= filter_saturated;
+        end
+    end
+
+    always_ff @(posedge out_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_q <= '0;
+        end else begin
+            out_q <= filter_saturated;
+        end
+    end
+
+endmodule

@@ -1,0 +1,22 @@
+# Bantry-CRE sign-off configuration
+include = "signoff/cre.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cre/results/ihp-sg13g2/cre/base/1_2_yosys.v"
+odb = "build/cre/results/ihp-sg13g2/cre/base/6_final.odb"
+gds = "build/cre/results/ihp-sg13g2/cre/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
