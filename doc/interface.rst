@@ -113,6 +113,12 @@ dump                                               once, and the swap follows th
                                                    word
 Release in the cycle a dump completes              The release is taken first, so the completed
                                                    dump swaps in at once
+Release in the cycle a dump ends while the         The release is taken first, so the banks swap
+writer's bank is full                              and the dump is written into the emptied bank.
+                                                   A release one cycle later finds no room and
+                                                   the dump is dropped. The cycle in which a
+                                                   release takes effect is not fixed, so either
+                                                   outcome is correct
 Dump ends while the host owns a bank and the       The dump is dropped and counted
 writer's bank is full
 ``ERRORS`` clear in the cycle a new error occurs   The new error stays set

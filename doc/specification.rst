@@ -328,7 +328,8 @@ dumps (5 for ``LAGS = 24``), and dump ``d`` of a bank starts at word ``d (2 LAGS
   holds complete dumps and no dump is being written, the banks swap at once and ``irq`` is set
   again. If a dump is being written, the swap follows its last word.
 
-A dump takes ``2 LAGS + 1`` cycles to write. The host must read and release a bank of
+A dump takes ``2 LAGS + 1`` cycles to write. A dump lasts at least ``2 LAGS + 2`` cycles, so
+the writer has always finished one dump before the next one ends. The host must read and release a bank of
 ``floor(256 / (2 LAGS + 1))`` dumps before the writer's bank fills as well, or dumps are
 dropped. With ``LAGS = 24`` and short dumps of 25 samples the host would have to read 490
 words every 2.2 us, which APB can't, so short dumps are for tests and dumps are usually 1 ms.
@@ -370,8 +371,10 @@ A core reset returns every ``clk`` register to its reset value: settings, sample
 counts, gains, tap chains, accumulators and banks. The SRAM contents stay, and nothing reads
 them before writing (the delay-line zero rule, and no host bank after the reset). The input
 port accepts no sample while the core is in reset, nor in the first three cycles after the
-synchronizer releases, which gives the delay line time to start its read-ahead. Index 0 goes to
-the first sample accepted after that.
+synchronizer releases, which gives the delay line time to start its read-ahead. So the first
+sample that can be accepted is one offered at the sixth rising edge of ``clk`` at which
+``rst_n`` is high. Offers before that edge are ignored and set no error, and index 0 goes to
+the first sample accepted.
 
 An APB reset returns the bridge and its synchronizers to idle and clears ``irq``, which
 follows the core's state again 2 to 3 ``pclk`` cycles after the release. The core is not

@@ -400,6 +400,16 @@ def case_apb_errors(lags, seed):
         case.write(address, 0xFFFFFFFF, error=1)
     case.read(ID)
 
+    # Register addresses with one of bits 10 to 2 inverted, where no register is mapped
+    registers = [address for address in range(0, DUMP_WINDOW, 4) if case.model.read(address)[1] == 0]
+    aliases = sorted({address ^ (1 << bit) for address in registers for bit in range(2, 11)}
+                     - set(registers))
+    for address in aliases:
+        case.read(address, error=1)
+        case.write(address, 0x123, error=1)
+    for address in registers:
+        case.read(address)
+
     # Values out of range, each leaving the pending value as it was
     for value in (0, MIN_DELAY - 1, MAX_DELAY + 1, 0x1FFF):
         case.write(DELAY, value, error=1)
@@ -441,7 +451,8 @@ def case_apb_errors(lags, seed):
     case.read(GAIN_RHCP)
     case.write(AGC, 0xFFFFFFF8)
     case.read(AGC)
-    case.offer(2500)
+    transfers = sum(op.kind in ("R", "W") for op in case.ops)
+    case.offer(math.ceil(1.2 * SLOW_TRANSFER * transfers))
     case.run_to(300)
 
     # Commit, then a second commit and pending writes while armed
@@ -534,6 +545,7 @@ def case_settings(lags, seed):
         dict(channels=channels_word(True, True, lags, 2 * lags // 3)),
         dict(channels=channels_word(False, True, lags, lags), delay=52),
         dict(channels=channels_word(False, False, lags, lags), length=200),
+        dict(delay=90, doppler=doppler_word(-0.0012)),
         dict(channels=both, delay=300, length=600),
         dict(delay=60),
     ]

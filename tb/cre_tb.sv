@@ -44,6 +44,7 @@ module cre_tb;
   localparam int IRQ_QUIET_EDGES = 2;
   localparam int IRQ_FOLLOW_EDGES = 4;
   localparam int CORE_FLAG_EDGES = 4;
+  localparam int FIRST_ACCEPT_EDGE = 6;
 
   // Bench timing
   localparam real PCLK_PERIOD_NS = 20.0;
@@ -681,8 +682,10 @@ module cre_tb;
   task automatic note_offer();
     lines_offered++;
 
-    // The port accepts an offer unless it accepted one in the cycle before
-    if (rst_n && clk_rises - core_release_clk_rises > 2 && clk_rises - last_accepted_cycle > 1) begin
+    // The port accepts an offer unless it accepted one in the cycle before. The offer is sampled
+    // at the next clk edge, which must be at least the sixth at which rst_n is high.
+    if (rst_n && clk_rises + 1 - core_release_clk_rises >= FIRST_ACCEPT_EDGE
+        && clk_rises - last_accepted_cycle > 1) begin
       accepted_offer_cycle.push_back(clk_rises);
       last_accepted_cycle = clk_rises;
     end
@@ -1192,6 +1195,34 @@ module cre_tb;
     apb_check(ADDRESS_ERRORS, 32'h0, 32'hFFFFFFFF, "ERRORS after a full-rate burst");
   endtask
 
+  // First sample accepted after a core reset
+  // smp_valid stays high from the reset until the sixth, then the seventh, clk edge at which rst_n
+  // is high. Only the offer at the sixth edge is accepted, so the first run must leave ERRORS.rate
+  // clear and the second must set it with the offer at the seventh edge.
+  task automatic check_first_sample_after_reset();
+    string what;
+    for (int last_edge = FIRST_ACCEPT_EDGE; last_edge <= FIRST_ACCEPT_EDGE + 1; last_edge++) begin
+      what = $sformatf("ERRORS after smp_valid high through the reset and clk edges 1 to %0d after it", last_edge);
+      @(posedge clk);
+      #(sample_drive_ns);
+      assert_resets(RESET_CORE);
+      smp_valid = 1'b1;
+      #(RESET_MINIMUM_NS);
+
+      // Release a quarter cycle after an edge, so the next edge is the first with rst_n high
+      @(posedge clk);
+      #(sample_drive_ns);
+      release_resets(RESET_CORE);
+      core_release_unchecked = 0;
+      repeat (last_edge)
+        @(posedge clk);
+      #(sample_drive_ns);
+      smp_valid = 1'b0;
+      wait_pclk_rises(core_release_pclk_rises, NORMAL_ACCESS_CYCLE - 1);
+      apb_check(ADDRESS_ERRORS, last_edge > FIRST_ACCEPT_EDGE ? 32'h1 : 32'h0, 32'hFFFFFFFF, what);
+    end
+  endtask
+
   task automatic run_reset_phases();
     logic [31:0] doppler;
     irq_forbidden = 1;
@@ -1213,6 +1244,7 @@ module cre_tb;
     check_irq_across_apb_reset();
     check_reset_values("reset value after the sweep");
     check_rate_error();
+    check_first_sample_after_reset();
   endtask
 
   // Main sequence
