@@ -32,20 +32,20 @@ and the bench run or flow run that covers it. Bench runs are named by their case
      - Holding registers have no reset, only the handshake is reset, and the bridge waits for
        the acknowledge low after its own reset. The specification gives the outcome in each
        phase.
-     - ``resets``
+     - ``resets``, ``reset_phases``
    * - 3
      - Tap chains shifted on the replica's own valid, about 13 cycles after the reflected
        sample, so one missing slot in the stream shifted every lag.
      - moderate
      - Taps shift on the valid that loads R4 and take the replica from a FIFO that the delay
        line fills ahead by sample index.
-     - ``gaps``
+     - ``rate``
    * - 4
      - Settings applied register by register, so a delay and a Doppler write 200 ns apart could
        straddle a boundary and give a dump with a mixed setting.
      - moderate
      - A commit register arms the whole set, and each dump header carries a settings count.
-     - ``settings``, ``race``
+     - ``settings``, ``commit_race``
    * - 5
      - Shadow gates sat under the channel gate, so a channel disabled at a boundary never
        drained its last dump, and one chain through both channels let a disabled RHCP block
@@ -53,7 +53,7 @@ and the bench run or flow run that covers it. Bench runs are named by their case
      - moderate
      - One shadow chain per channel, exiting at lag 0, with its own gate for capture and
        drain. The writer writes zeros for lags and channels that were off.
-     - ``partial``, ``reenable``
+     - ``partial``, ``settings``
    * - 6
      - R4 copies serve groups of 8 lags, so with 12 lags on, lags 12 to 15 shared a live copy
        and their multipliers still toggled.
@@ -70,12 +70,12 @@ and the bench run or flow run that covers it. Bench runs are named by their case
      - A dump shorter than the shadow drain reloads the shadows while words are leaving.
      - minor
      - Dump lengths below ``LAGS + 1`` end with ``pslverr``.
-     - ``errors``
+     - ``apb_errors``
    * - 9
      - A coarse delay below the replica pipeline's latency reads data 8,192 samples old.
      - minor
      - Coarse delays outside 32 to 8,160 end with ``pslverr``.
-     - ``errors``
+     - ``apb_errors``
    * - 10
      - APB pins in the west 520 um and two dump SRAMs need 1,713 um of south edge, more than
        the smaller outline gives.
@@ -96,7 +96,7 @@ and the bench run or flow run that covers it. Bench runs are named by their case
      - The commit is taken once, at the decision sample 16 before the boundary, and every unit
        applies the same set at the boundary sample. The committed set stays locked until the
        correlator has taken it.
-     - ``race``
+     - ``commit_race``, ``settings``
    * - 13
      - With only pending and active copies, a delay written after a commit but before the
        boundary was applied with the Doppler of the earlier commit, a pair the host never
@@ -118,11 +118,11 @@ and the bench run or flow run that covers it. Bench runs are named by their case
      - moderate
      - At the first sample of a dump, a tap input that comes from a lag inactive in the
        previous dump is replaced by zero.
-     - ``reenable``
+     - ``settings``
    * - 16
      - The adaptive gain of a block was meant to apply from the next block's first sample, but
        that sample can arrive two cycles after the last one of the block, before the power sum
        and the new gain are ready.
      - minor
      - The gain of block ``B`` is computed from the power of block ``B - 2``.
-     - ``workload``
+     - ``rate``

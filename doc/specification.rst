@@ -12,7 +12,7 @@ The block is one flat IHP SG13G2 hard macro named ``cre``. The core clock ``clk`
 115 MHz and the APB clock ``pclk`` at 50 MHz, asynchronous to each other. Samples arrive at
 most once every two ``clk`` cycles (57.5 Msps).
 
-The planned size is ``LAGS = 24``. The lag count per channel is a parameter of the RTL
+The planned size is ``LAGS = 32``. The lag count per channel is a parameter of the RTL
 (16 to 32), and every figure below that depends on it is written in terms of ``LAGS``.
 
 Data flow
@@ -72,8 +72,11 @@ Each element ``k`` (0 to 3) has a complex weight ``w_k`` with 10-bit I and Q fro
 .. code-block:: text
 
    s   = sum over k of x_k * w_k                      (complex product, 19 bits)
-   b_I = sat(-2048, 2047, floor((s_I + 32) / 64))
-   b_Q = sat(-2048, 2047, floor((s_Q + 32) / 64))
+   b_I = sat(-128, 127, floor((s_I + 512) / 1024))
+   b_Q = sat(-128, 127, floor((s_Q + 512) / 1024))
+
+The beam keeps 8 bits. The replica ends at 4 bits, so wider beam samples would only cost
+power in the filter, which runs on every sample in every workload.
 
 FIR filter
 ~~~~~~~~~~
@@ -85,7 +88,7 @@ values ``c_0`` to ``c_7``, and tap ``i`` uses ``h_i = c_i`` for ``i`` below 8 an
 .. code-block:: text
 
    u[m] = sum over i = 0..15 of h_i * b[m - i]
-   f[m] = sat(-2048, 2047, floor((u[m] + 256) / 512))
+   f[m] = sat(-128, 127, floor((u[m] + 256) / 512))
 
 The history ``b[m - i]`` holds the beam samples of the last 16 samples that the replica path
 processed. It starts at zero after the core reset and is frozen while the replica path is off,
@@ -99,8 +102,8 @@ requantizes it to the 4-bit replica sample ``r[m]``:
 
 .. code-block:: text
 
-   r_I[m] = sat(-8, 7, floor((f_I[m] * g + 8192) / 16384))
-   r_Q[m] = sat(-8, 7, floor((f_Q[m] * g + 8192) / 16384))
+   r_I[m] = sat(-8, 7, floor((f_I[m] * g + 512) / 1024))
+   r_Q[m] = sat(-8, 7, floor((f_Q[m] * g + 512) / 1024))
 
 Adaptive gain
 ~~~~~~~~~~~~~
@@ -317,7 +320,7 @@ Banks and interrupt
 
 The two 256 x 48 SRAMs are banks. At any time one bank belongs to the dump writer and the
 other either belongs to the host or is free. A bank holds ``floor(256 / (2 LAGS + 1))``
-dumps (5 for ``LAGS = 24``), and dump ``d`` of a bank starts at word ``d (2 LAGS + 1)``.
+dumps (3 for ``LAGS = 32``), and dump ``d`` of a bank starts at word ``d (2 LAGS + 1)``.
 
 * When a dump is complete and the host bank is free, the banks swap at once. The host then owns
   the bank with its dumps, ``irq`` is set, and the writer starts the other bank empty.
@@ -329,10 +332,11 @@ dumps (5 for ``LAGS = 24``), and dump ``d`` of a bank starts at word ``d (2 LAGS
   again. If a dump is being written, the swap follows its last word.
 
 A dump takes ``2 LAGS + 1`` cycles to write. A dump lasts at least ``2 LAGS + 2`` cycles, so
-the writer has always finished one dump before the next one ends. The host must read and release a bank of
-``floor(256 / (2 LAGS + 1))`` dumps before the writer's bank fills as well, or dumps are
-dropped. With ``LAGS = 24`` and short dumps of 25 samples the host would have to read 490
-words every 2.2 us, which APB can't, so short dumps are for tests and dumps are usually 1 ms.
+the writer has always finished one dump before the next one ends. The host must read and
+release a bank of ``floor(256 / (2 LAGS + 1))`` dumps before the writer's bank fills as well,
+or dumps are dropped. With ``LAGS = 32`` a bank holds 195 words, 390 APB reads. With the
+shortest dumps of 33 samples the host would have to read them every 1.7 us, which APB can't,
+so short dumps are for tests and dumps are usually 1 ms.
 
 Host interface
 --------------

@@ -1,6 +1,6 @@
 """Bit-exact sample-level model of Bantry-CRE."""
 
-DEFAULT_LAGS = 24
+DEFAULT_LAGS = 32
 
 ID_VALUE = 0x435245
 MAX_DUMP_LENGTH = 57500
@@ -128,8 +128,8 @@ class Beamformer:
             sum_i += x_i * w_i - x_q * w_q
             sum_q += x_i * w_q + x_q * w_i
         assert -(1 << 18) <= sum_i < (1 << 18) and -(1 << 18) <= sum_q < (1 << 18)
-        return (saturate(-2048, 2047, round_shift(sum_i, 6)),
-                saturate(-2048, 2047, round_shift(sum_q, 6)))
+        return (saturate(-128, 127, round_shift(sum_i, 10)),
+                saturate(-128, 127, round_shift(sum_q, 10)))
 
 
 class Fir:
@@ -146,8 +146,8 @@ class Fir:
         taps = self.taps()
         sum_i = sum(h * b[0] for h, b in zip(taps, self.history))
         sum_q = sum(h * b[1] for h, b in zip(taps, self.history))
-        return (saturate(-2048, 2047, round_shift(sum_i, 9)),
-                saturate(-2048, 2047, round_shift(sum_q, 9)))
+        return (saturate(-128, 127, round_shift(sum_i, 9)),
+                saturate(-128, 127, round_shift(sum_q, 9)))
 
 
 class Normalizer:
@@ -189,7 +189,7 @@ class Normalizer:
 
 
 def direct_normalizer():
-    return Normalizer(4, 14, 8192, 32768, 1024)
+    return Normalizer(4, 10, 8192, 32768, 1024)
 
 
 def reflected_normalizer():

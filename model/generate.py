@@ -77,7 +77,7 @@ class Scene:
             reflected.append(self.quantize(self.noisy(value, self.reflected_noise)))
         return pack_sample(elements, reflected[0], reflected[1])
 
-    def weights(self, magnitude=120):
+    def weights(self, magnitude=480):
         return [(round(magnitude * math.cos(-phase)), round(magnitude * math.sin(-phase)))
                 for phase in self.element_phases]
 
@@ -274,7 +274,7 @@ def workload_case(name, title, lags, seed, channels, workload):
     case = Case(name, title, lags, workload)
     delay = 100
     case.scene = Scene(seed, reflections_for(delay))
-    case.setup(delay, doppler_word(0.0011), channels, WORKLOAD_DUMP, gains=(700, None, None))
+    case.setup(delay, doppler_word(0.0011), channels, WORKLOAD_DUMP, gains=(175, None, None))
     case.offer(800)
     case.run_into_next_dump(1)
     case.run_into_next_dump(600)
@@ -300,7 +300,7 @@ def case_idle(lags, seed):
     delay = 100
     case.scene = Scene(seed, reflections_for(delay))
     case.setup(delay, doppler_word(0.0011), channels_word(False, False, lags, lags), 500,
-               gains=(700, None, None))
+               gains=(175, None, None))
     case.offer(800)
     case.run_to(3000)
     case.read(STATUS)
@@ -324,7 +324,7 @@ def case_resets(lags, seed):
     delay = 50
     case.scene = Scene(seed, reflections_for(delay))
     case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags), length,
-               gains=(700, None, None))
+               gains=(175, None, None))
     case.offer(800)
 
     # APB reset alone, the core goes on
@@ -367,7 +367,7 @@ def case_resets(lags, seed):
     case.read(SETTINGS)
     case.read(DELAY)
     case.setup(60, doppler_word(0.0011), channels_word(True, True, lags, 12), 800,
-               gains=(800, 200, 200))
+               gains=(200, 200, 200))
     case.resume()
     case.run_into_next_dump(0)
     case.run_into_next_dump(1)
@@ -458,7 +458,7 @@ def case_apb_errors(lags, seed):
     # Commit, then a second commit and pending writes while armed
     case.pause()
     case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags), 300,
-               gains=(700, 256, 256), agc=7)
+               gains=(175, 256, 256), agc=7)
     case.read(COMMIT)
     case.read(STATUS)
     case.write(COMMIT, 1, error=1)
@@ -497,7 +497,7 @@ def case_overflow(lags, seed):
     case.scene = Scene(seed, reflections_for(delay))
     case.hold()
     case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags), lags + 1,
-               gains=(700, None, None))
+               gains=(175, None, None))
     case.offer(800)
     case.run_into_next_dump(0)
     for _ in range(10):
@@ -533,7 +533,7 @@ def case_settings(lags, seed):
     case.scene = Scene(seed, reflections_for(delay, lhcp_doppler=0.0009, rhcp_doppler=0.0009))
     length = 600
     both = channels_word(True, True, lags, lags)
-    case.setup(delay, doppler_word(0.0009), both, length, gains=(700, None, None))
+    case.setup(delay, doppler_word(0.0009), both, length, gains=(175, None, None))
     case.offer(800)
     case.run_into_next_dump(1)
     changes = [
@@ -579,7 +579,7 @@ def case_commit_race(lags, seed, late):
     delay = 48
     case.scene = Scene(seed, reflections_for(delay))
     case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags), 300,
-               gains=(700, None, None))
+               gains=(175, None, None))
     case.offer(800)
     case.run_into_next_dump(1)
     case.run_into_next_dump(1)
@@ -611,7 +611,7 @@ def case_rate(lags, seed):
     delay = 36
     case.scene = Scene(seed, reflections_for(delay))
     case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags), 1100,
-               gains=(1500, 120, 400), agc=0b011)
+               gains=(375, 120, 400), agc=0b011)
     case.offer(800)
     case.read(ERRORS)
     case.run_to(400)
@@ -645,7 +645,7 @@ def case_delay_limits(lags, seed):
     delay = MIN_DELAY
     case.scene = Scene(seed, reflections_for(delay))
     case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags), 1500,
-               gains=(700, None, None))
+               gains=(175, None, None))
     case.offer(800)
     case.run_into_next_dump(300)
     case.settings(doppler=0x9E3779B9)

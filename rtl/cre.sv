@@ -1,7 +1,7 @@
 // Bantry-CRE clean-replica correlation engine
 
 module cre #(
-    parameter int LAGS = 24
+    parameter int LAGS = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -53,11 +53,11 @@ module cre #(
     logic [11:0] gain_rhcp;
 
     logic        beam_valid;
-    logic [11:0] beam_i;
-    logic [11:0] beam_q;
+    logic [7:0]  beam_i;
+    logic [7:0]  beam_q;
     logic        filter_valid;
-    logic [11:0] filter_i;
-    logic [11:0] filter_q;
+    logic [7:0]  filter_i;
+    logic [7:0]  filter_q;
     logic        replica_valid;
     logic [3:0]  replica_i;
     logic [3:0]  replica_q;
@@ -174,9 +174,9 @@ module cre #(
     );
 
     cre_normalizer #(
-        .IN_WIDTH   (12),
+        .IN_WIDTH   (8),
         .OUT_WIDTH  (4),
-        .SHIFT      (14),
+        .SHIFT      (10),
         .LOW        (8192),
         .HIGH       (32768),
         .STAGES     (3),

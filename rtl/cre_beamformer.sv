@@ -1,5 +1,5 @@
 // The beamformer multiplies each of the four direct elements by its 10-bit complex weight, sums
-// the products and rounds the sum to 12 bits (stages B1 to B3). Samples arrive at most every
+// the products and rounds the sum to 8 bits (stages B1 to B3). Samples arrive at most every
 // second cycle, so one set of eight multipliers forms the I part in the cycle a sample arrives
 // and the Q part in the next, and each stage carries I and Q in consecutive cycles. The input
 // data must hold for the cycle after in_valid, which the input port guarantees.
@@ -13,8 +13,8 @@ module cre_beamformer (
     input  logic [39:0] weight_i,
     input  logic [39:0] weight_q,
     output logic        out_valid,
-    output logic [11:0] out_i,
-    output logic [11:0] out_q
+    output logic [7:0]  out_i,
+    output logic [7:0]  out_q
 );
 
     logic               second_part;
@@ -25,10 +25,11 @@ module cre_beamformer (
     logic signed [16:0] element_product [4];
     logic               sum_valid;
     logic               sum_part;
-    logic signed [18:0] beam_sum;
-    logic signed [18:0] beam_offset;
-    logic signed [12:0] beam_rounded;
-    logic signed [11:0] beam_saturated;
+    logic signed [18:0] beam_total;
+    logic signed [9:0]  beam_sum;
+    logic signed [9:0]  beam_offset;
+    logic signed [8:0]  beam_rounded;
+    logic signed [7:0]  beam_saturated;
     logic               product_clk;
     logic               sum_clk;
     logic               out_i_clk;
@@ -102,6 +103,11 @@ module cre_beamformer (
     end
 
     // B2 sum over elements
+    // The rounding offset of 512 leaves bits 8 to 0 of the sum without effect on the beam, so
+    // the register keeps bits 18 to 9 only.
+    assign beam_total = 19'(element_sum[0]) + 19'(element_sum[1])
+                      + 19'(element_sum[2]) + 19'(element_sum[3]);
+
     cre_clock_gate u_sum_gate (
         .clk         (clk),
         .enable      (product_valid),
@@ -113,22 +119,22 @@ module cre_beamformer (
         if (!rst_n) begin
             beam_sum <= '0;
         end else begin
-            beam_sum <= 19'(element_sum[0]) + 19'(element_sum[1])
-                      + 19'(element_sum[2]) + 19'(element_sum[3]);
+            beam_sum <= beam_total[18:9];
         end
     end
 
     // B3 round half up and saturate
-    assign beam_offset  = beam_sum + 19'sd32;
-    assign beam_rounded = beam_offset[18:6];
+    // The sum of four products of 6-bit elements and 10-bit weights lies between -130,944 and
+    // 131,072, so the rounded beam can reach 128 but never falls below -128. Only the upper
+    // limit is checked.
+    assign beam_offset  = beam_sum + 10'sd1;
+    assign beam_rounded = beam_offset[9:1];
 
     always_comb begin
-        if (beam_rounded > 13'sd2047) begin
-            beam_saturated = 12'sd2047;
-        end else if (beam_rounded < -13'sd2048) begin
-            beam_saturated = -12'sd2048;
+        if (beam_rounded > 9'sd127) begin
+            beam_saturated = 8'sd127;
         end else begin
-            beam_saturated = 12'(beam_rounded);
+            beam_saturated = 8'(beam_rounded);
         end
     end
 

@@ -7,7 +7,7 @@
 // from lag 0.
 
 module cre_correlator #(
-    parameter int LAGS = 24
+    parameter int LAGS = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,

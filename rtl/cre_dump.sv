@@ -5,7 +5,7 @@
 // finds the writer's bank full while the host still holds the other is dropped and counted.
 
 module cre_dump #(
-    parameter int LAGS = 24
+    parameter int LAGS = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,6 +1,6 @@
 // The filter is a 16-tap FIR with symmetric 10-bit coefficients on the beam samples (stages F1
 // to F4): pre-adders fold the symmetric taps, eight multipliers form the products, an adder
-// tree sums them and the sum is rounded to 12 bits. Like the beamformer it shares one datapath
+// tree sums them and the sum is rounded to 8 bits. Like the beamformer it shares one datapath
 // between I and Q, with I in the cycle of in_valid and Q in the next, so in_q must hold one
 // cycle longer than in_i. The histories shift only when a sample arrives.
 
@@ -9,12 +9,12 @@ module cre_fir (
     input  logic        rst_n,
     input  logic        test_enable,
     input  logic        in_valid,
-    input  logic [11:0] in_i,
-    input  logic [11:0] in_q,
+    input  logic [7:0]  in_i,
+    input  logic [7:0]  in_q,
     input  logic [79:0] coef,
     output logic        out_valid,
-    output logic [11:0] out_i,
-    output logic [11:0] out_q
+    output logic [7:0]  out_i,
+    output logic [7:0]  out_q
 );
 
     logic               second_part;
@@ -25,17 +25,18 @@ module cre_fir (
     logic               product_part;
     logic               sum_valid;
     logic               sum_part;
-    logic signed [11:0] history_i [15];
-    logic signed [11:0] history_q [15];
-    logic signed [11:0] tap [16];
-    logic signed [12:0] fold_next [8];
-    logic signed [12:0] fold [8];
-    logic signed [22:0] product_next [8];
-    logic signed [22:0] product [8];
-    logic signed [25:0] filter_sum;
-    logic signed [25:0] filter_offset;
-    logic signed [16:0] filter_rounded;
-    logic signed [11:0] filter_saturated;
+    logic signed [7:0]  history_i [15];
+    logic signed [7:0]  history_q [15];
+    logic signed [7:0]  tap [16];
+    logic signed [8:0]  fold_next [8];
+    logic signed [8:0]  fold [8];
+    logic signed [18:0] product_next [8];
+    logic signed [18:0] product [8];
+    logic signed [21:0] filter_total;
+    logic signed [13:0] filter_sum;
+    logic signed [13:0] filter_offset;
+    logic signed [12:0] filter_rounded;
+    logic signed [7:0]  filter_saturated;
     logic               history_i_clk;
     logic               history_q_clk;
     logic               fold_clk;
@@ -168,6 +169,11 @@ module cre_fir (
     end
 
     // F3 adder tree
+    // The rounding offset of 256 leaves bits 7 to 0 of the sum without effect on the output, so
+    // the register keeps bits 21 to 8 only.
+    assign filter_total = 22'(product[0]) + 22'(product[1]) + 22'(product[2]) + 22'(product[3])
+                        + 22'(product[4]) + 22'(product[5]) + 22'(product[6]) + 22'(product[7]);
+
     cre_clock_gate u_sum_gate (
         .clk         (clk),
         .enable      (product_valid),
@@ -179,22 +185,21 @@ module cre_fir (
         if (!rst_n) begin
             filter_sum <= '0;
         end else begin
-            filter_sum <= 26'(product[0]) + 26'(product[1]) + 26'(product[2]) + 26'(product[3])
-                        + 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]);
+            filter_sum <= filter_total[21:8];
         end
     end
 
     // F4 round half up and saturate
-    assign filter_offset  = filter_sum + 26'sd256;
-    assign filter_rounded = filter_offset[25:9];
+    assign filter_offset  = filter_sum + 14'sd1;
+    assign filter_rounded = filter_offset[13:1];
 
     always_comb begin
-        if (filter_rounded > 17'sd2047) begin
-            filter_saturated = 12'sd2047;
-        end else if (filter_rounded < -17'sd2048) begin
-            filter_saturated = -12'sd2048;
+        if (filter_rounded > 13'sd127) begin
+            filter_saturated = 8'sd127;
+        end else if (filter_rounded < -13'sd128) begin
+            filter_saturated = -8'sd128;
         end else begin
-            filter_saturated = 12'(filter_rounded);
+            filter_saturated = 8'(filter_rounded);
         end
     end
 

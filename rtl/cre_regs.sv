@@ -5,7 +5,7 @@
 // active at the boundary sample, and latches the header of each dump at its last sample.
 
 module cre_regs #(
-    parameter int LAGS = 24
+    parameter int LAGS = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,

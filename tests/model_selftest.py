@@ -23,34 +23,65 @@ def test_round_half_up():
 def test_beamformer():
     beamformer = Beamformer()
     beamformer.weights = [(300, 400), (0, 0), (0, 0), (0, 0)]
-    # (10 + 20j)(300 + 400j) = -5000 + 10000j, over 64 gives -78.125 and 156.25
-    assert beamformer.process([(10, 20), (0, 0), (0, 0), (0, 0)]) == (-78, 156)
+    # (10 + 20j)(300 + 400j) = -5000 + 10000j, over 1024 gives -4.88 and 9.77
+    assert beamformer.process([(10, 20), (0, 0), (0, 0), (0, 0)]) == (-5, 10)
 
-    # Largest Q sum 4 x 32768 saturates at 2047
+    # 5 (-512 + 512j) = -2560 + 2560j, over 1024 gives -2.5 and 2.5
+    beamformer.weights = [(-512, 512), (0, 0), (0, 0), (0, 0)]
+    assert beamformer.process([(5, 0), (0, 0), (0, 0), (0, 0)]) == (-2, 3)
+
+    # Largest Q sum 4 x 32768 gives 128.5 and saturates at 127
     beamformer.weights = [(-512, -512)] * 4
-    assert beamformer.process([(-32, -32)] * 4) == (0, 2047)
+    assert beamformer.process([(-32, -32)] * 4) == (0, 127)
+
+    # Smallest I sum 4 x -32736 gives -127.4, so -128 is reached without saturation
+    beamformer.weights = [(511, -512)] * 4
+    assert beamformer.process([(-32, -32)] * 4) == (-128, 0)
 
 
 def test_fir_impulse():
     fir = Fir()
-    fir.coefficients = [1, 2, 3, 4, 5, 6, 7, 8]
-    outputs = [fir.process((512, -512))] + [fir.process((0, 0)) for _ in range(16)]
+    fir.coefficients = [8, 16, 24, 32, 40, 48, 56, 64]
+    outputs = [fir.process((64, -64))] + [fir.process((0, 0)) for _ in range(16)]
     assert [i for i, _ in outputs] == [1, 2, 3, 4, 5, 6, 7, 8, 8, 7, 6, 5, 4, 3, 2, 1, 0]
     assert [q for _, q in outputs] == [-1, -2, -3, -4, -5, -6, -7, -8, -8, -7, -6, -5, -4, -3, -2, -1, 0]
 
 
+def test_fir_saturation():
+    fir = Fir()
+    fir.coefficients = [0] * 7 + [400]
+    outputs = [fir.process((100, -100)) for _ in range(9)]
+    # One tap gives 40,000 over 512, 78.1, and two taps 156.3, which saturates
+    assert outputs[6:] == [(0, 0), (78, -78), (127, -128)]
+
+
 def test_normalizer_rounding_and_saturation():
     direct = direct_normalizer()
-    # Gain 1024 divides by 16: 6.25, 6.5, -6.5, 7.5, -8.5625
-    assert direct.process((100, 104)) == (6, 7)
-    assert direct.process((-104, 120)) == (-6, 7)
-    assert direct.process((-137, -128)) == (-8, -8)
+    # Gain 1024 passes the filter output, which saturates at 4 bits
+    assert direct.process((5, -3)) == (5, -3)
+    assert direct.process((127, -128)) == (7, -8)
+    direct.gain = 640
+    # Gain 640 scales by 0.625: 6.25, 6.875, -7.5, 7.5, -8.75, -80
+    assert direct.process((10, 11)) == (6, 7)
+    assert direct.process((-12, 12)) == (-7, 7)
+    assert direct.process((-14, -128)) == (-8, -8)
 
     reflected = reflected_normalizer()
     # Gain 256 divides by 4: 0.5, -0.5, -0.75, 3.5, -4.5, -4.75
     assert reflected.process((2, -2)) == (1, 0)
     assert reflected.process((-3, 14)) == (-1, 3)
     assert reflected.process((-18, -19)) == (-4, -4)
+
+
+def test_replica_reset_values():
+    beamformer = Beamformer()
+    fir = Fir()
+    direct = direct_normalizer()
+    replica = [direct.process(fir.process(beamformer.process([(12, -13)] + [(0, 0)] * 3)))
+               for _ in range(9)]
+    # Weight 256 gives 3 and -3.25, and the two middle taps of 256 average the beam with
+    # zeros first (1.5 and -1.5), then with itself
+    assert replica == [(0, 0)] * 7 + [(2, -1), (3, -3)]
 
 
 def test_adaptive_gain():
