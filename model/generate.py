@@ -610,8 +610,10 @@ def case_rate(lags, seed):
     case.gap = lambda: rng.choice((1, 1, 1, 1, 1, 2, 2, 3, 4, 6, 9, 15))
     delay = 36
     case.scene = Scene(seed, reflections_for(delay))
-    case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags), 1100,
-               gains=(375, 120, 400), agc=0b011)
+
+    # RHCP on an odd lag count, with its gain high enough to step down
+    case.setup(delay, doppler_word(0.0011), channels_word(True, True, lags, lags - 5), 1100,
+               gains=(375, 120, 500), agc=0b111)
     case.offer(800)
     case.read(ERRORS)
     case.run_to(400)
@@ -622,7 +624,7 @@ def case_rate(lags, seed):
     case.write(ERRORS, 1)
     case.read(ERRORS)
     gain_reads = set()
-    while case.model.index < 4400:
+    while case.model.index < 5640:
         if rng.random() < 0.02 and 700 < case.model.index < 4200:
             case.offer(1)
             for _ in range(rng.choice((1, 2, 3))):
@@ -632,9 +634,16 @@ def case_rate(lags, seed):
         index = case.model.index
         if index % 1024 == 512 and index not in gain_reads:
             gain_reads.add(index)
+            if index == 4608:
+                case.pause()
             case.read(GAIN_DIRECT)
             case.read(GAIN_LHCP)
             case.read(GAIN_RHCP)
+            if index == 4608:
+                # Adaptation off mid-block, so every gain holds from the next block on
+                case.write(AGC, 0)
+                case.read(AGC)
+                case.resume()
     case.read(ERRORS)
     case.run_into_next_dump(1)
     return case
