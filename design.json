@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/cre_func.sdc",
-      "constraints/cre_shift.sdc"
+      "constraints/cre_func.sdc"
     ]
   },
   "goal": {

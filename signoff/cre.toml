@@ -15,6 +15,12 @@ sdc = ["constraints/cre_func.sdc"]
 name = "shift"
 sdc = ["constraints/cre_shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after synthesis, with an AND on each scan_out"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -1,0 +1,65 @@
+# Bantry-CRE block settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = cre
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# Macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# Synthesis maps against the slow corner, where setup is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))' 2>/dev/null))
+export SYNTH_HDL_FRONTEND = slang
+# The flow reads the functional constraints, with scan_en held low. The Liberty's setup and hold checks on the scan
+# data pins carry no condition, so the shift paths still get hold repair.
+export SDC_FILE = $(PROJECT_DIR)/constraints/cre_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 200
+
+# Floorplan
+# The outline is 4:3 and is fixed at RTL freeze from the measured area. At LAGS = 32 with scan the placed cells
+# and SRAMs take 1.76 mm2, so 53% needs 3.31 mm2 of core outside the keep-out: a 2114 x 1578 um core.
+DIE_WIDTH ?= 2144
+DIE_HEIGHT ?= 1608
+CORE_MARGIN = 15
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell awk 'BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN) }')
+export KEEPOUT_SIZE = 200
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -exclude top:* -exclude right:* -min_distance 2 -corner_avoidance 20
+export PLACE_DENSITY_LB_ADDON = 0.15
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

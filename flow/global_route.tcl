@@ -1,0 +1,6 @@
+# Layer adjustments
+# Metal2 and Metal3 are kept light, since they carry the cells' pin access and the SRAM pins.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
