@@ -17,7 +17,7 @@ CONSTRAINTS = constraints/cre_func.sdc
 FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/routing_layers.tcl flow/floorplan.tcl flow/macro_placement.tcl \
 	flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 
-.PHONY: synth floorplan place check-floorplan scan-shift image ci times FORCE
+.PHONY: synth floorplan place cts route final check-floorplan scan-shift gated-flops reflected-stages power image ci times FORCE
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -48,6 +48,30 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin
 	$(ORFS) clean_place
 	$(ORFS) place
 
+# Clock tree, with timing repaired on the built tree
+# The layout stages after placement run with 8 threads.
+LAYOUT_CORES = 8
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_cts
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) cts
+
+# Global and detailed routing, antenna repair and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/routing_layers.tcl
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_route
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) route
+
+# Metal fill, extraction, final reports and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_finish
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) finish
+
 # Floorplan targets on the placed design
 UTILIZATION_TARGET ?= 53
 UTILIZATION_TOLERANCE ?= 3
@@ -65,6 +89,19 @@ scan-shift: $(PLACED)
 times:
 	$(ORFS) elapsed
 
+# Project checks on the synthesized netlist
+SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
+
+gated-flops: $(RESULTS)/1_synth.odb
+	NETLIST=$(SYNTH_NETLIST) timeout 600 sta -no_init -exit scripts/gated_flops.tcl
+
+reflected-stages: $(RESULTS)/1_synth.odb
+	NETLIST=$(SYNTH_NETLIST) timeout 600 sta -no_init -exit scripts/reflected_stages.tcl
+
+# Power of the three workloads, about half an hour
+power: $(RESULTS)/1_synth.odb
+	scripts/power.sh $(SYNTH_NETLIST)
+
 # Layout picture of the placed design for the README and run records
 image: $(PLACED)
 	DESIGN_ODB=$(PLACED) BOXES_FILE=$(REPORTS)/3_place_boxes.txt openroad -no_init -exit scripts/layout_image.tcl
@@ -77,4 +114,6 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
+	$(MAKE) gated-flops
+	$(MAKE) reflected-stages
 	signoff run signoff/cre.toml --early $(PLACED)

@@ -444,3 +444,21 @@ corner, the two dump SRAMs sit along the south edge with their pins facing north
 correlator fills the centre and east. The sample stream enters on the west edge and every
 other pin is on the south edge. The outline is fixed at RTL freeze from the measured area at
 53% utilization, counted as standard cells plus macros over the core less the keep-out.
+
+At ``LAGS = 32`` with full scan the placed standard cells take 1.30 mm2 and the six SRAMs
+0.46 mm2. At 53% they need 3.31 mm2 of core outside the 0.04 mm2 keep-out, so the core is
+2114 x 1578 um and the die 2144 x 1608 um with a 15 um margin. That is larger than the first
+estimate of about 1,800 x 1,350 um, because the replica path and the lags came out larger on
+this kit than planned.
+
+The delay-line SRAMs have their pins on one long edge. The upper pair is placed at R0 with
+its pins at the bottom and the lower pair mirrored (MX), so both face a 90 um channel that
+holds the delay-line controller and opens east towards the NCO and the correlator. The dump
+SRAMs start at x = 300 um, mirrored so that their pins face north, and the 105 south pins lie
+in the 280 um west of them.
+
+The grid has Metal1 rails under vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch,
+which are also the block's supply pins. Horizontal Metal5 straps run over the SRAMs, where
+they cross the macros' Metal4 supply pins and join the TopMetal1 straps. Elsewhere Metal5 is
+left to signals, because horizontal Metal5 can't feed the horizontal Metal1 rails, so the
+rails connect straight up to TopMetal1. TopMetal2 is left to the chip.

@@ -59,7 +59,23 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
 
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks and the trunk is buffered
+# every 100 um. Timing is repaired in our own step after the tree, once the port budgets follow it.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNCTIONAL_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Fill
+# Decap cells are left out, since placed after routing they can break Metal1 spacing to the wires.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,29 @@
+# Constraints on the built tree
+# Read again now that the clocks propagate, the port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(FUNCTIONAL_SDC_FILE)
+estimate_parasitics -placement
+
+# Timing repair
+# Setup is repaired to 0.3 ns of margin, because global routing reads it about 0.6 ns worse than placement
+# parasitics do and repair there is slow.
+repair_timing_helper -setup_margin 0.3
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Clock tree and timing report
+set report $::env(REPORTS_DIR)/4_cts_timing.rpt
+
+report_clock_skew -setup -scenes slow > $report
+report_clock_skew -hold -scenes fast >> $report
+report_clock_latency -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+report_checks -scenes slow -path_delay min -group_path_count 3 >> $report
+report_checks -scenes fast -path_delay min -group_path_count 3 >> $report
+report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt

@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+# Standard-cell power of the three workloads: scripts/power.sh [NETLIST [SPEF]]
+set -euo pipefail
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+netlist=${1:-$project/build/cre/results/ihp-sg13g2/cre/base/1_2_yosys.v}
+parasitics=${2:-}
+build=$project/build/power
+workloads="sustained idle partial"
+export TMPDIR=/tmp
+
+fail() {
+    echo "POWER FAIL: $*"
+    exit 1
+}
+
+# Tools and inputs
+for tool in yosys verilator sta timeout awk; do
+    command -v "$tool" >/dev/null || fail "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -f "$netlist" ] || fail "no netlist $netlist"
+if [ -n "$parasitics" ]; then
+    [ -f "$parasitics" ] || fail "no parasitics $parasitics"
+    parasitics=$(realpath "$parasitics")
+fi
+libraries=$PDK_ROOT/ihp-sg13g2/libs.ref
+sram_models=$libraries/sg13g2_sram/verilog
+
+# The simulation and the analysis read one copy, in case the flow rewrites the netlist meanwhile.
+rm -rf "$build"
+mkdir -p "$build"
+cp "$netlist" "$build/netlist.v"
+cd "$project"
+
+# Cell models
+timeout 300 yosys -q -l "$build/cells.log" \
+    -p "read_liberty -ignore_miss_func $libraries/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+    -p "write_verilog -noattr $build/cells.v" >/dev/null || fail "cell models, see $build/cells.log"
+
+# Gate-level bench
+# Verilator 5.046 stops with an internal error (V3Localize) when it traces the bench's forked clock tasks. Public
+# variables at the bench's level keep them out of that step. Split functions and light C++ optimization bring the
+# build of the traced netlist from over 30 minutes to under 20.
+timeout 1800 verilator --binary --timing --trace-saif --trace-underscore --public-depth 2 --output-split-cfuncs 2000 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module power_bench -j 4 --Mdir "$build/bench" +define+FUNCTIONAL \
+    "$build/cells.v" scripts/sg13g2_slgcp_1.v "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram_models/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+    "$build/netlist.v" tb/cre_tb.sv scripts/power_bench.sv >"$build/bench.log" 2>&1 \
+    || fail "bench build, see $build/bench.log"
+
+# Workloads, three at a time
+jobs=""
+for workload in $workloads; do
+    timeout 1200 "$build/bench/Vpower_bench" +case="$workload" +period_ns=8.695 \
+        +activity="$build/$workload.saif" >"$build/$workload.log" 2>&1 &
+    jobs="$jobs $!"
+done
+for job in $jobs; do
+    wait "$job" || fail "a gate-level run crashed or timed out, see $build/*.log"
+done
+for workload in $workloads; do
+    grep -q '^- Verilator: \$finish' "$build/$workload.log" || fail "$workload run did not finish, see $build/$workload.log"
+    grep -q '(INSTANCE dut' "$build/$workload.saif" || fail "$workload activity has no design instance"
+    if grep -q '^BENCH PASS' "$build/$workload.log" && ! grep -q '^BENCH FAIL' "$build/$workload.log"; then
+        echo "$workload PASS"
+    else
+        echo "$workload FAIL"
+        grep -m 1 '^BENCH FAIL' "$build/$workload.log" | sed "s/^/$workload: /" >&2
+    fi
+done >"$build/bench.txt"
+
+# Power, three at a time
+jobs=""
+for workload in $workloads; do
+    POWER_NETLIST=$build/netlist.v POWER_PARASITICS=$parasitics POWER_ACTIVITY=$build/$workload.saif \
+        POWER_REPORT=$build/$workload.power timeout 900 sta -no_init -exit scripts/power.tcl \
+        >"$build/$workload.sta.log" 2>&1 &
+    jobs="$jobs $!"
+done
+for job in $jobs; do
+    wait "$job" || fail "power analysis failed or timed out, see $build/*.sta.log"
+done
+
+# Figures
+# Every line of both reports must be known, so that a changed format stops the script instead of being misread.
+for workload in $workloads; do
+    awk -v workload="$workload" '
+        FNR == 1 { file++ }
+        file == 1 && /^Group +Internal +Switching +Leakage +Total *$/ { next }
+        file == 1 && /^ +Power +Power +Power +Power \(Watts\) *$/ { next }
+        file == 1 && /^-+$/ { next }
+        file == 1 && /^ +[0-9.]+% +[0-9.]+% +[0-9.]+% *$/ { next }
+        file == 1 && /^(Sequential|Combinational|Clock|Macro|Pad|Total) +([-0-9.e+]+ +){4}[0-9.]+% *$/ { group[$1] = $5; next }
+        file == 2 && /^[a-z]+ +[0-9]+ *$/ { pins[$1] = $2; all += $2; next }
+        { print "unparsed line in " FILENAME ": " $0 > "/dev/stderr"; bad = 1 }
+        END {
+            if (bad || !("Total" in group) || !("Macro" in group) || !("saif" in pins) || all == 0) exit 1
+            printf "%s %.6g %.6g %.4f\n", workload, group["Total"], group["Macro"], pins["saif"] / all
+        }' "$build/$workload.power" "$build/$workload.power.annotation" \
+        || fail "$workload power report not understood, see $build/$workload.power"
+done >"$build/figures.txt"
+
+# Report
+# Standard-cell power is the total less the macro group (the six SRAMs).
+awk -v parasitics="$parasitics" '
+    FILENAME ~ /bench.txt$/ { bench[$1] = $2; next }
+    { cells[$1] = $2 - $3; macros[$1] = $3; annotated[$1] = $4 }
+    END {
+        printf "%-10s %16s %12s %10s  %s\n", "workload", "std cells (mW)", "SRAMs (mW)", "annotated", "bench"
+        split("sustained idle partial", order)
+        for (i = 1; i <= 3; i++) {
+            name = order[i]
+            printf "%-10s %16.3f %12.3f %9.1f%%  %s\n", name, 1e3 * cells[name], 1e3 * macros[name], 100 * annotated[name], bench[name]
+            if (bench[name] != "PASS" || annotated[name] < 0.95)
+                failed = 1
+        }
+        idle = cells["idle"] / cells["sustained"]
+        partial = cells["partial"] / cells["sustained"]
+        printf "idle/full %.1f%% (at most 15%%), partial/full %.1f%% (at most 50%%)\n", 100 * idle, 100 * partial
+        if (parasitics == "")
+            print "Estimates: the netlist has no parasitics."
+        if (idle > 0.15 || partial > 0.50)
+            failed = 1
+        print failed ? "POWER FAIL" : "POWER PASS"
+        exit failed
+    }' "$build/bench.txt" "$build/figures.txt"
