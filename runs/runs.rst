@@ -45,7 +45,7 @@ placed standard-cell area without macros. Blank cells were not reached.
      -
      - 1.12 (synthesis)
    * - r04 placement, ``LAGS = 32``, full scan, 2144 x 1608 um
-     - see README
+     - 8e8c41d
      - detailed placement
      - +0.86
      - 0.00
@@ -53,3 +53,12 @@ placed standard-cell area without macros. Blank cells were not reached.
      - 0.10 (placer)
      -
      - 1.30
+   * - r05 first routed pass, sign-off run
+     - 5bc20b4
+     - GDS, sign-off
+     - -1.009 (sign-off)
+     - -3.20
+     - -0.089 slow, -0.053 fast
+     - 0
+     - 0 router markers
+     -

@@ -26,3 +26,46 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word-aligned and the interface description says that paddr bits 1:0 are ignored"
+
+# Clock-domain crossings, all in the APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_dump.host_owns"]
+reason = "four-phase request and acknowledge of the bridge, and the host-owns flag that becomes irq"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset reaches pclk only as the core-in-reset flag, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.host_address", "u_bridge.host_wdata", "u_bridge.host_write"]
+reason = "held on the pclk side while the request is up, and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_rdata", "u_bridge.response_error"]
+to = ["u_bridge.prdata", "u_bridge.pslverr"]
+reason = "held on the clk side while the acknowledge is up, and loaded into prdata and pslverr only after the synchronized acknowledge"
