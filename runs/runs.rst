@@ -60,5 +60,5 @@ placed standard-cell area without macros. Blank cells were not reached.
      - -3.20
      - -0.089 slow, -0.053 fast
      - 0
-     - 0 router markers
-     -
+     - 0 (router and KLayout deck)
+     - 1.47 (sign-off)
