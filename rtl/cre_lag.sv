@@ -32,11 +32,11 @@ module cre_lag (
     logic               tap_clk;
     logic               product_clk;
     logic               sum_clk;
-    logic [3:0]         operand_i;
-    logic [3:0]         operand_q;
-    logic [3:0]         operand_sum;
-    logic [3:0]         operand_difference;
-    logic [3:0]         operand_negated_i;
+    (* keep *) logic [3:0] operand_i;
+    (* keep *) logic [3:0] operand_q;
+    (* keep *) logic [3:0] operand_sum;
+    (* keep *) logic [3:0] operand_difference;
+    (* keep *) logic [3:0] operand_negated_i;
     logic [15:0]        row_i;
     logic [15:0]        row_q;
     logic [7:0]         product_next_i;
@@ -81,6 +81,8 @@ module cre_lag (
     end
 
     // Operand isolation
+    // The operands are kept as nets, so that synthesis puts the AND with the enable first on every reflected input.
+    // Merged into the product logic, an inverter ahead of it toggled in disabled lags.
     assign operand_i = lag_enable ? {reflected_i[2], reflected_i} : 4'd0;
     assign operand_q = lag_enable ? {reflected_q[2], reflected_q} : 4'd0;
     assign operand_sum = lag_enable ? reflected_sum : 4'd0;
