@@ -17,7 +17,7 @@ CONSTRAINTS = constraints/cre_func.sdc
 FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/routing_layers.tcl flow/floorplan.tcl flow/macro_placement.tcl \
 	flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 
-.PHONY: synth floorplan place cts route final check-floorplan scan-shift gated-flops reflected-stages power image ci times FORCE
+.PHONY: synth floorplan place cts route extract eco-parasitics eco final signoff x-check lag-toggles current-density check-floorplan scan-shift gated-flops reflected-stages power image ci times FORCE
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -43,8 +43,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) $(OUTLIN
 # Placement, with the pins placed after a first global placement and the scan chains stitched after the second
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl \
-	flow/place_timing.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sram_pins.tcl flow/scan_stitch.tcl \
+	flow/pins.tcl flow/scan_enable.tcl flow/place_timing.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 
@@ -54,7 +54,7 @@ LAYOUT_CORES = 8
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/clock_fanout.tcl
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_cts
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) cts
 
@@ -65,12 +65,40 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/routing_
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_route
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) route
 
-# Metal fill, extraction, final reports and GDS
-final: $(RESULTS)/6_final.gds
+# Extraction of the routed block
+extract: $(RESULTS)/6_final.spef
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.spef: $(RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_finish
-	$(ORFS) NUM_CORES=$(LAYOUT_CORES) finish
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-finish
+
+# Sign-off's extraction of the routed block, which the ECO times against
+# The flow's own extraction reads up to 0.4 ns less delay on the long delay-line nets than sign-off's.
+ECO_PARASITICS = $(BUILD)/eco_parasitics
+
+eco-parasitics: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+
+$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.spef
+	signoff run signoff/cre.toml -D variant=base --only parasitics --out $(ECO_PARASITICS) -j $(LAYOUT_CORES)
+
+# Post-route ECO on the extracted block, then its extraction, reports and GDS in the flow variant eco
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/cre/eco
+ECO_REPORTS = $(BUILD)/reports/ihp-sg13g2/cre/eco
+
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/clock_fanout.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/cre/eco $(BUILD)/objects/ihp-sg13g2/cre/eco
+	ECO_RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) ECO_REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
+		ECO_SLOW_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+		ECO_FAST_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+		$(ORFS) NUM_CORES=$(LAYOUT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) FLOW_VARIANT=eco do-6_report
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) FLOW_VARIANT=eco do-gds
 
 # Floorplan targets on the placed design
 UTILIZATION_TARGET ?= 53
@@ -89,25 +117,66 @@ scan-shift: $(PLACED)
 times:
 	$(ORFS) elapsed
 
-# Project checks on the synthesized netlist
+# Project checks on a netlist, the synthesized one unless CHECK_NETLIST names another
 SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
 
 gated-flops: $(RESULTS)/1_synth.odb
-	NETLIST=$(SYNTH_NETLIST) timeout 600 sta -no_init -exit scripts/gated_flops.tcl
+	NETLIST=$(CHECK_NETLIST) timeout 600 sta -no_init -exit scripts/gated_flops.tcl
 
 reflected-stages: $(RESULTS)/1_synth.odb
-	NETLIST=$(SYNTH_NETLIST) timeout 600 sta -no_init -exit scripts/reflected_stages.tcl
+	NETLIST=$(CHECK_NETLIST) timeout 600 sta -no_init -exit scripts/reflected_stages.tcl
 
-# Power of the three workloads, about half an hour
+# Power of the three workloads, about half an hour, with parasitics where CHECK_PARASITICS names them
+CHECK_PARASITICS ?=
+
 power: $(RESULTS)/1_synth.odb
-	scripts/power.sh $(SYNTH_NETLIST)
+	scripts/power.sh $(CHECK_NETLIST) $(CHECK_PARASITICS)
 
-# Layout picture of the placed design for the README and run records
+# Layout picture for the README and run records, of the placed design unless PLACED names another
+IMAGE ?= runs/placed.png
+
 image: $(PLACED)
-	DESIGN_ODB=$(PLACED) BOXES_FILE=$(REPORTS)/3_place_boxes.txt openroad -no_init -exit scripts/layout_image.tcl
-	klayout -zz -r scripts/layout_image.py -rd boxes=$(REPORTS)/3_place_boxes.txt -rd png=runs/placed.png
+	DESIGN_ODB=$(PLACED) BOXES_FILE=$(BUILD)/image_boxes.txt openroad -no_init -exit scripts/layout_image.tcl
+	klayout -zz -r scripts/layout_image.py -rd boxes=$(BUILD)/image_boxes.txt -rd png=$(IMAGE)
 
-# Continuous integration: function checks, the flow through placement and the early sign-off run
+# Toggles at the multiplier inputs of disabled lags, in the partial workload of the last power run
+# The partial workload enables lags 0 to 11 of channel 0 (LHCP).
+lag-toggles:
+	LAG_TOGGLES_NETLIST=build/power/netlist.v LAG_TOGGLES_ACTIVITY=build/power/partial.saif \
+		LAG_TOGGLES_ENABLED="0:0-11" LAG_TOGGLES_REPORT=build/power/lag_toggles.txt \
+		timeout 600 sta -no_init -exit scripts/lag_toggles.tcl
+
+# Four-state simulation: no control output unknown after reset
+x-check: $(RESULTS)/1_synth.odb
+	scripts/xcheck.sh $(CHECK_NETLIST)
+
+# DC current density of the supply nets, from the sign-off run's ir results
+current-density:
+	python3 scripts/current_density.py build/signoff/cre/ir
+
+# Sign-off of the whole block from a clean checkout, outside CI
+# The flow runs to the GDS of the ECO, the sign-off run records its figures in runs/signoff.csv, and the project's
+# own checks run on the final layout and netlist, power with sign-off's extraction at the typical corner. Every
+# step runs, and the target fails if any of them failed.
+FINAL = $(ECO_RESULTS)/6_final.odb
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+FINAL_PARASITICS = build/signoff/cre/parasitics/typ_1p20V_25C.spef
+
+signoff: final
+	status=0; \
+	signoff run signoff/cre.toml --record || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) scan-shift PLACED=$(FINAL) || status=1; \
+	$(MAKE) gated-flops CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) reflected-stages CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) x-check CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_PARASITICS=$(FINAL_PARASITICS) || status=1; \
+	$(MAKE) lag-toggles || status=1; \
+	$(MAKE) current-density || status=1; \
+	exit $$status
+
+# Continuous integration: function checks, the flow through placement, the netlist checks and the early sign-off run
 ci:
 	signoff run signoff/cre.toml --only lock,design,bench,coverage,mutants
 	python3 tests/model_selftest.py
@@ -116,4 +185,5 @@ ci:
 	$(MAKE) scan-shift
 	$(MAKE) gated-flops
 	$(MAKE) reflected-stages
+	$(MAKE) x-check
 	signoff run signoff/cre.toml --early $(PLACED)

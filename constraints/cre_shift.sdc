@@ -42,11 +42,11 @@ set_output_delay {*}$host_clock -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$host_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
-# The tester drives both resets directly in test mode and holds them inactive while it shifts.
-set_input_delay {*}$core_clock -max 10.0 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
-set_input_delay {*}$host_clock -max 10.0 [get_ports presetn]
-set_input_delay {*}$host_clock -min 0.0 [get_ports presetn]
+# The tester drives both resets directly in test mode and holds them inactive while it shifts, so they have no hold
+# relation to either clock. Through the bypass each reaches its domain's flops and the bridge's synchronizers of the
+# other domain's reset flag; one shift period bounds every such path.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Sample stream
 set sample_inputs [get_ports {smp_valid smp_data[*]}]

@@ -54,16 +54,22 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -exclude top:* -exclude right:* -min_distance 2 -corner_avoidance 20
 export PLACE_DENSITY_LB_ADDON = 0.15
+# Extracted wires read up to 1.5 times the estimated capacitance on long nets, so slew and load are repaired with
+# margin at every stage.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks and the trunk is buffered
 # every 100 um. Timing is repaired in our own step after the tree, once the port budgets follow it.
+# buf_8 drives the eight-sink clusters with half the area and input load of the default buf_16.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNCTIONAL_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
@@ -73,6 +79,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Global routing repairs to 0.2 ns of setup margin, which extraction and the post-route ECO then use up.
+export SETUP_SLACK_MARGIN = 0.2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 

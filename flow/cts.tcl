@@ -2,6 +2,10 @@
 # Read again now that the clocks propagate, the port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC_FILE)
+
+# Clock nets over the fanout limit
+source [file join [file dirname [info script]] clock_fanout.tcl]
+detailed_placement
 estimate_parasitics -placement
 
 # Timing repair

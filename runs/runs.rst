@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` with 5% OCV
-and 3% uncertainty, from the flow's own timer (ideal clocks before the tree). Area is the
-placed standard-cell area without macros. Blank cells were not reached.
+and 3% uncertainty, from the flow's own timer (ideal clocks before the tree) unless marked as
+sign-off's. Hold is the worst of the slow and fast corners. Area is the standard-cell area
+without macros, placed unless marked. Blank cells were not reached.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +63,30 @@ placed standard-cell area without macros. Blank cells were not reached.
      - 0
      - 0 (router and KLayout deck)
      - 1.47 (sign-off)
+   * - r06 post-route ECO on the r05 database
+     - a520964
+     - ECO, GDS
+     - -0.016 (flow extraction)
+     - -0.02
+     - +0.049
+     - 0
+     - 0 (router)
+     -
+   * - r07 SRAM pins and margins, stopped in the clock tree step (RSZ-3009)
+     - 462db2f
+     - clock tree
+     - +0.64 (placed)
+     - 0.00
+     - -1.03 (at the tree)
+     -
+     -
+     - 1.30
+   * - r08 SRAM pins, buf_8 tree, ECO, sign-off run
+     - 8e63fda
+     - ECO, GDS, sign-off
+     - -0.074 (sign-off)
+     - -0.07
+     - +0.032 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 1.41 (sign-off)

@@ -34,10 +34,14 @@ if {[dict size $accumulators] == 0} {
 }
 
 # Registers whose data inputs the given pins reach through logic
+# Scan data and scan enable pins are no data inputs, so on a stitched netlist the chains are not followed.
 proc next_registers {pins} {
   global registers
   set found {}
   foreach endpoint [get_fanout -from $pins -flat -endpoints_only] {
+    if {[get_property $endpoint lib_pin_name] in {SCD SCE}} {
+      continue
+    }
     set instance [$endpoint instance]
     if {[dict exists $registers $instance]} {
       dict set found $instance 1

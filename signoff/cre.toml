@@ -1,11 +1,18 @@
 # Bantry-CRE sign-off configuration
 include = "signoff/cre.limits.toml"
 design = "design.json"
+# The flat run of 70,000 cells needs four times the tools' default time-outs
+patience = 4
+
+# The signed-off layout is the ECO's. The flow's own extraction of the routed block, before the ECO, reads the
+# variant base (make eco-parasitics).
+[vars]
+variant = "eco"
 
 [files]
 synth = "build/cre/results/ihp-sg13g2/cre/base/1_2_yosys.v"
-odb = "build/cre/results/ihp-sg13g2/cre/base/6_final.odb"
-gds = "build/cre/results/ihp-sg13g2/cre/base/6_final.gds"
+odb = "build/cre/results/ihp-sg13g2/cre/$variant/6_final.odb"
+gds = "build/cre/results/ihp-sg13g2/cre/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

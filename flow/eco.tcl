@@ -1,0 +1,138 @@
+# Post-route ECO
+# Extracted wires carry up to 1.5 times the capacitance that global routing estimates on the long nets, so the
+# routed block is repaired once more, on sign-off's extraction of it. Only the nets whose pins change or move are
+# routed again; the rest of the wiring stays as it is.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+read_spef -corner slow $::env(ECO_SLOW_PARASITICS)
+read_spef -corner fast $::env(ECO_FAST_PARASITICS)
+set ::clock_tree_built 1
+source $::env(FUNCTIONAL_SDC_FILE)
+set block [ord::get_db_block]
+set output $::env(ECO_RESULTS_DIR)
+set report $::env(ECO_REPORTS_DIR)/6_eco.rpt
+file mkdir $output $::env(ECO_REPORTS_DIR)
+
+proc connections {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+      [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return [lsort $items]
+}
+
+proc report_state {title report} {
+  set file [open $report a]
+  puts $file "== $title"
+  foreach {scene delay} {slow max slow min fast min} {
+    set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    puts $file [format "worst %s %s slack %.3f ns at %s" $scene $delay [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  close $file
+  report_tns -max >> $report
+  report_tns -min >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+file delete $report
+report_state "routed, extracted" $report
+
+# Repair
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
+}
+
+global_route -start_incremental
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
+# Clock pin slew
+# Sign-off holds clock pins to 150 ps at the typical corner, about 220 ps at the slow one. A clock buffer whose
+# sinks see more than 200 ps at the slow corner is doubled in size.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set worst 0.0
+  foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $sink slew_max])}]
+  }
+  if {$worst > 0.200} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+    incr upsized
+  }
+}
+utl::info FLW 704 "ECO: $upsized clock buffers upsized for sink slew"
+
+# Output ports driven straight from logic
+# The scan outputs are stitched after the ports were buffered, so their AND gates drive the ports directly.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} continue
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_4"} continue
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
+  $driver disconnect
+  $driver connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+check_placement -verbose
+
+# Changed nets
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [connections $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+utl::info FLW 702 "ECO: $changed nets to route again"
+
+# Routing and antennas
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS_DIR)/6_eco_congestion.rpt
+set route_args [list -output_drc $::env(ECO_REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(ECO_REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: unrouted nets remain"
+}
+
+# Fill and result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $output/6_1_fill.odb
+write_sdc -no_timestamp $output/6_1_fill.sdc
+file copy -force $output/6_1_fill.sdc $output/6_final.sdc
+
+# Timing on the new extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output/6_eco.spef
+read_spef $output/6_eco.spef
+report_state "after ECO, extracted" $report
