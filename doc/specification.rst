@@ -15,6 +15,9 @@ most once every two ``clk`` cycles (57.5 Msps).
 The planned size is ``LAGS = 32``. The lag count per channel is a parameter of the RTL
 (16 to 32), and every figure below that depends on it is written in terms of ``LAGS``.
 
+The RTL is frozen at ``LAGS = 32`` as of commit 8e63fda, and the outline with it (see
+Floorplan). A later change to the function is made as an ECO on the frozen database.
+
 Data flow
 ---------
 
@@ -445,11 +448,17 @@ correlator fills the centre and east. The sample stream enters on the west edge 
 other pin is on the south edge. The outline is fixed at RTL freeze from the measured area at
 53% utilization, counted as standard cells plus macros over the core less the keep-out.
 
-At ``LAGS = 32`` with full scan the placed standard cells take 1.30 mm2 and the six SRAMs
-0.46 mm2. At 53% they need 3.31 mm2 of core outside the 0.04 mm2 keep-out, so the core is
-2114 x 1578 um and the die 2144 x 1608 um with a 15 um margin. That is larger than the first
-estimate of about 1,800 x 1,350 um, because the replica path and the lags came out larger on
-this kit than planned.
+At ``LAGS = 32`` with full scan the placed standard cells of the frozen RTL take 1.300 mm2
+and the six SRAMs 0.461 mm2 (run r08). At 53% they need 3.322 mm2 of core outside the
+0.034 mm2 of keep-out that lies inside the core. With a 15 um margin the 4:3 die for exactly
+53% is 2150 x 1613 um. The outline is frozen at 2144 x 1608 um, the nearest one on which the
+layout was built, where the placed design reads 53.4%. That is larger than the first estimate
+of about 1,800 x 1,350 um, because the replica path and the lags came out larger on this kit
+than planned.
+
+The SRAM pins allow 0.6 ns of slew and 64 fF of load. After global placement each read
+register moves to its SRAM output pin and each driven SRAM input gets a buffer at its pin,
+so that the long wires lie between standard cells, where timing repair can buffer them.
 
 The delay-line SRAMs have their pins on one long edge. The upper pair is placed at R0 with
 its pins at the bottom and the lower pair mirrored (MX), so both face a 90 um channel that

@@ -58,3 +58,47 @@ survive, and we found no test at the ports that can tell them from the design:
 * The release-in-the-capture-cycle term of the room test stuck at 0. It changes only a
   release that lands in the very cycle a dump ends with the writer's bank full, where the
   interface description allows either outcome.
+
+Netlist and layout checks
+-------------------------
+
+The project's own scripts cover the targets that ``signoff`` does not measure. Each one fails
+when a tool, file or report section is missing, and each was seen to fail once on a bad input
+(the last column).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Script
+     - What it checks
+     - Seen to fail on
+   * - ``scripts/scan_shift.sh``
+     - A shift through every chain of a placed or routed database, in Verilator, against the
+       chain lengths of the stitching report
+     - Chain lengths 1425 and 1428 for chains 0 and 1 (58 mismatches)
+   * - ``scripts/gated_flops.tcl``
+     - Share of flops behind a clock gate, at least 90%
+     - Every clock gate rewritten as a buffer (0 of 10,078)
+   * - ``scripts/reflected_stages.tcl``
+     - Register stages from ``smp_data[71:48]`` to every accumulator flop, exactly six
+     - One broadcast register bypassed (176 accumulators at 5 stages)
+   * - ``scripts/xcheck.sh``
+     - Four-state Icarus run: no control output unknown after reset, and a known ID read
+     - No reset (``pready`` unknown), ``irq`` undriven
+   * - ``scripts/power.sh``
+     - Standard-cell power of the three workloads and both ratios, from gate-level activity
+     - Not yet shown on a bad input
+   * - ``scripts/lag_toggles.tcl``
+     - No toggle in the multiplier cone of a disabled lag, in the ``partial`` activity
+     - The partial workload of the r03 netlist (two inverters ahead of the isolation)
+   * - ``scripts/current_density.py``
+     - Supply grid currents of sign-off's IR run against the kit's DC limits
+     - One current scaled by 1,000
+   * - ``flow/check_floorplan.tcl``
+     - Utilization, keep-out, pin sides, macro orientation, routing layers
+     - A sample pin moved to the north edge, a utilization target of 40%
+
+The scan shift check compares chain lengths and the shifted data, not the order of flops in
+the stitching report. The SDC sets no clock-path transition limit, so the project has no
+clock-slew script of its own. Sign-off holds every clock pin to 150 ps at the typical corner.

@@ -57,9 +57,9 @@ set upsized 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
   if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
-  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set buffer_output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   set worst 0.0
-  foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+  foreach sink [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $sink slew_max])}]
   }
   if {$worst > 0.200} {
@@ -90,6 +90,40 @@ foreach port [$block getBTerms] {
 }
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Slow data edges
+# repair_design judges the routed nets by estimate, so a long net can keep an edge at the Liberty limit of 2.5 ns
+# on the extraction. Any data driver whose edge is slower than 1.5 ns at the slow corner gets a buf_4 beside it.
+set slow_edges {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {[[$driver_inst getMaster] isBlock] || [string match clkbuf_* [$driver_inst getName]] \
+      || [string match delaybuf_* [$driver_inst getName]] || [[$driver_inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+  if {[get_property $driver_pin slew_max] > 1.5} {
+    lappend slow_edges [list $net $driver_inst]
+  }
+}
+set edge_buffers 0
+foreach item $slow_edges {
+  lassign $item net driver_inst
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+  lassign [$driver_inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name edge_buffer_$edge_buffers -net_name edge_net_$edge_buffers
+  incr edge_buffers
+}
+utl::info FLW 705 "ECO: $edge_buffers drivers over 1.5 ns buffered"
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
