@@ -59,13 +59,14 @@ and the bench run or flow run that covers it. Bench runs are named by their case
        and their multipliers still toggled.
      - moderate
      - Each lag's reflected operand passes an AND with its enable outside the accumulate loop.
-     - Toggle count of disabled lags' multiplier inputs in the ``partial`` activity
+     - ``scripts/lag_toggles.tcl`` on the ``partial`` activity: no toggle in the 52 disabled
+       lags of the final netlist (r10)
    * - 7
      - Port registers must sit within 0.5 ns of the mean clock arrival, but most registers sit
        two gate levels down while the sample port register is shallow.
      - moderate
      - The tree is balanced across gate levels, with the port registers aimed at the mean.
-     - Clock arrival report after clock tree synthesis
+     - Sign-off's port skew check: ``clk`` port registers within 0.245 ns of the mean (r10)
    * - 8
      - A dump shorter than the shadow drain reloads the shadows while words are leaving.
      - minor

@@ -90,3 +90,21 @@ without macros, placed unless marked. Blank cells were not reached.
      - 0
      - 0 (router and KLayout deck)
      - 1.41 (sign-off)
+   * - r09 ECO on sign-off's extraction, sign-off run
+     - d9a57ea
+     - ECO, GDS, sign-off
+     - met (sign-off)
+     - 0.00
+     - met (sign-off)
+     - 0
+     - not run
+     -
+   * - r10 slow-edge buffers in the ECO, SIGNOFF PASS
+     - c2b911d
+     - ECO, GDS, sign-off
+     - +0.429 (sign-off)
+     - 0.00
+     - +0.002 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 1.41 (sign-off)

@@ -93,11 +93,11 @@ for workload in $workloads; do
         file == 1 && /^-+$/ { next }
         file == 1 && /^ +[0-9.]+% +[0-9.]+% +[0-9.]+% *$/ { next }
         file == 1 && /^(Sequential|Combinational|Clock|Macro|Pad|Total) +([-0-9.e+]+ +){4}[0-9.]+% *$/ { group[$1] = $5; next }
-        file == 2 && /^[a-z]+ +[0-9]+ *$/ { pins[$1] = $2; all += $2; next }
+        file == 2 && /^(annotated|driven) +[0-9]+ *$/ { nets[$1] = $2; next }
         { print "unparsed line in " FILENAME ": " $0 > "/dev/stderr"; bad = 1 }
         END {
-            if (bad || !("Total" in group) || !("Macro" in group) || !("saif" in pins) || all == 0) exit 1
-            printf "%s %.6g %.6g %.4f\n", workload, group["Total"], group["Macro"], pins["saif"] / all
+            if (bad || !("Total" in group) || !("Macro" in group) || !("annotated" in nets) || nets["driven"] == 0) exit 1
+            printf "%s %.6g %.6g %.4f\n", workload, group["Total"], group["Macro"], nets["annotated"] / nets["driven"]
         }' "$build/$workload.power" "$build/$workload.power.annotation" \
         || fail "$workload power report not understood, see $build/$workload.power"
 done >"$build/figures.txt"
