@@ -46,9 +46,9 @@ Run                 What it covers
 Coverage and mutants
 --------------------
 
-Coverage and mutants run in CI. The last run reached 98.2% of lines and 96.8% of branches,
-and caught 29 of 30 mutants over all modules and 18 of 20 in control logic. Three mutants
-survive, and we found no test at the ports that can tell them from the design:
+Coverage and mutants run in CI. The sign-off run of r10 reached 98.5% of lines and 97.1% of
+branches, and caught 29 of 30 mutants over all modules and 18 of 20 in control logic. Three
+mutants survive, and we found no test at the ports that can tell them from the design:
 
 * The tap of a lag never reset. Its value is never used: at the first dump after a core reset
   every lag counts as inactive in the previous dump, so the tap is overwritten or its output
