@@ -88,7 +88,7 @@ when a tool, file or report section is missing, and each was seen to fail once o
      - No reset (``pready`` unknown), ``irq`` undriven
    * - ``scripts/power.sh``
      - Standard-cell power of the three workloads and both ratios, from gate-level activity
-     - Not yet shown on a bad input
+     - Not yet shown on a constructed bad input; it fails on the ratios of r10
    * - ``scripts/lag_toggles.tcl``
      - No toggle in the multiplier cone of a disabled lag, in the ``partial`` activity
      - The partial workload of the r03 netlist (two inverters ahead of the isolation)
