@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements, and each row is a fault shown with a concrete
-case, with its severity, what the specification now says, and the bench run or flow run that
-covers it. Rows 17 to 20 come from the same reading of the clock-gating change made after the
-RTL freeze, against the requirements and the specification. Bench runs are named by their case in
-``tests/cases``.
+Each row is a fault in the Bantry-CRE plan, shown with a concrete case, with its severity,
+what the specification now says and the bench run or flow run that covers it. Rows 1 to 11
+come from reading the plan against the requirements, and rows 12 to 16 were found while the
+specification was written. Rows 17 to 20 come from a separate reading of the clock-gating
+change made after the RTL freeze, against the specification and the change as proposed.
+Bench runs are named by their case in ``tests/cases``, or by the bench's own name where there
+is no case file (``reset_phases``).
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ RTL freeze, against the requirements and the specification. Bench runs are named
      - Cell table corrected to about 43,700 cells at 24 lags. ``LAGS`` is set at the first
        synthesis to the value nearest 32,000 cells unless the partial-load estimate there
        exceeds 45%, and then to the smallest value that meets 45%.
-     - Trial synthesis and three-workload power estimate in ``runs/``
+     - Runs r01 and r03
    * - 2
      - A core reset just after the acknowledge cleared the read data, and the bridge completed
        with zero and no error. An APB reset just after the request cleared the held address,
@@ -60,14 +62,16 @@ RTL freeze, against the requirements and the specification. Bench runs are named
        and their multipliers still toggled.
      - moderate
      - Each lag's reflected operand passes an AND with its enable outside the accumulate loop.
-     - ``scripts/lag_toggles.tcl`` on the ``partial`` activity: no toggle in the 52 disabled
-       lags of the final netlist (r10)
+     - ``scripts/lag_toggles.tcl`` on the ``partial`` activity, no toggle in 11,759 nets of
+       the 52 disabled lags (r13)
    * - 7
      - Port registers must sit within 0.5 ns of the mean clock arrival, but most registers sit
        two gate levels down while the sample port register is shallow.
      - moderate
-     - The tree is balanced across gate levels, with the port registers aimed at the mean.
-     - Sign-off's port skew check: ``clk`` port registers within 0.245 ns of the mean (r10)
+     - The tree is balanced across gate levels, and the post-route ECO moves a capture
+       register that arrives more than 0.3 ns late up its own clock path.
+     - Sign-off's port skew check, 0.196 ns in r13 (r12 failed at 0.656 ns before the ECO
+       moved the late register)
    * - 8
      - A dump shorter than the shadow drain reloads the shadows while words are leaving.
      - minor
@@ -89,7 +93,7 @@ RTL freeze, against the requirements and the specification. Bench runs are named
        the 256 x 48 inputs need up to 1.08 ns of hold at the slow corner.
      - minor
      - Budgets corrected.
-     - Placed timing at the slow corner
+     - Placed timing at the slow corner, run r04
    * - 12
      - With 1,000-sample dumps and an 8-sample read-ahead, a commit arriving at sample 995 was
        past the boundary for the delay line but not for the correlator. The dump was labelled
@@ -131,15 +135,16 @@ RTL freeze, against the requirements and the specification. Bench runs are named
    * - 17
      - A domain gate above each channel's own gate put a third gate level on the deepest
        branch of the tree. Every branch that runs in all workloads is then padded by one more
-       gate delay, about 90 more delay buffers and 1.1 mW at r10's cost per buffer.
+       gate delay, an estimated 90 more delay buffers and 1.1 mW at r10's cost per buffer.
      - moderate
      - The channel domain gate is the channel's gate. The lag-group gates of row 18 bring a
        third level back, and its padding is cheap because balancing chains are resized to
        buf_1 inside the chain.
      - Tree-stage estimates of r11, runs r12 and r13
    * - 18
-     - By the change's own figures the partial load stayed near 50.7%. The RHCP normalizer
-       and its share of the always-on tree give about 0.3 mW, against the 0.6 mW needed.
+     - An estimate from r10's gate-level power put the partial load near 50.7% with domain
+       gates alone. The RHCP normalizer and its share of the always-on tree give about
+       0.3 mW, against the 0.6 mW needed.
      - serious
      - Lag-group gates stop two groups of the channel at 12 lags, the tree is built of buf_4,
        and the beamformer keeps its weights static on its multipliers.

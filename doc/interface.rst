@@ -2,8 +2,8 @@ Bantry-CRE interface
 ====================
 
 Bantry-CRE takes the sample stream on ``clk`` at its west edge and is controlled and read by
-a host over APB on ``pclk`` at its south edge. Its ports, its registers and the dump format
-are given here, and the behaviour behind the registers is in the specification.
+a host over APB on ``pclk`` at its south edge. The behaviour behind the registers is
+described in the Bantry-CRE specification.
 
 Ports
 -----
@@ -14,7 +14,7 @@ Port                   Width  Direction  Clock   Function
 ``clk``                1      in                 Core clock, 115 MHz
 ``rst_n``              1      in                 Core reset, active low, asynchronous assertion
 ``smp_valid``          1      in         clk     Sample offered
-``smp_data``           72     in         clk     Six complex 6-bit fields (see specification)
+``smp_data``           72     in         clk     Six complex 6-bit fields (specification, section Sample format)
 ``pclk``               1      in                 APB clock, 50 MHz
 ``presetn``            1      in                 APB reset, active low, asynchronous assertion
 ``paddr``              12     in         pclk    Byte address, bits 1:0 ignored
@@ -56,7 +56,7 @@ Addresses 0x000 to 0x7FC are registers. Fields not listed read as zero and ignor
 =======  =================  ======  ==============  ============================================
 Offset   Register           Access  Reset           Fields
 =======  =================  ======  ==============  ============================================
-0x000    ``ID``             RO      0x435245\ LL    [7:0] ``LAGS``, [31:8] 0x435245
+0x000    ``ID``             RO      0x43524520      [7:0] ``LAGS``, [31:8] 0x435245
 0x004    ``STATUS``         RO      0               [0] armed, [1] host owns a bank, [2] replica
                                                     path on, [3] LHCP on, [4] RHCP on
 0x008    ``ERRORS``         W1C     0               [0] rate, [1] overflow
@@ -96,7 +96,7 @@ Dump window
 Addresses 0x800 to 0xFFC read the bank that the host owns. Word ``w`` of the bank, half
 ``h``, is at 0x800 + 8w + 4h. Half 0 returns bits 31:0 of the word and half 1 returns bits
 47:32 in bits 15:0, with zero above. The dumps of the bank sit back to back from word 0, as
-the specification describes, and words beyond the last dump read whatever the bank last held.
+the specification describes in section Dump contents, and words beyond the last dump read whatever the bank last held.
 
 Requests that meet
 ------------------
@@ -126,5 +126,5 @@ writer's bank is full
 Gain write while the normalizer runs               Takes effect at a sample that is not fixed
 Weight or coefficient write while the replica      Takes effect at a sample that is not fixed,
 path runs                                          so write them while it is off
-Access against either reset                        See the reset table in the specification
+Access against either reset                        Specification, section Resets
 =================================================  =============================================

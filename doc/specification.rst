@@ -81,7 +81,7 @@ Each element ``k`` (0 to 3) has a complex weight ``w_k`` with 10-bit I and Q fro
    b_Q = sat(-128, 127, floor((s_Q + 512) / 1024))
 
 The beam keeps 8 bits. The replica ends at 4 bits, so wider beam samples would only cost
-power in the filter, which runs on every sample in every workload.
+power in the filter, which runs on every sample while a channel is on.
 
 FIR filter
 ~~~~~~~~~~
@@ -142,8 +142,7 @@ Reflected (3-bit)    2,048    8,192
 ===================  =======  ======
 
 The current gain is read from ``GAIN_DIRECT``, ``GAIN_LHCP`` or ``GAIN_RHCP``. A write to
-one of them sets the gain. The gains are quasi-static: the host writes them while the
-normalizer is off. A gain written while the normalizer runs takes effect at a sample that this
+one of them sets the gain. The host writes the gains while the normalizer is off. A gain written while the normalizer runs takes effect at a sample that this
 specification does not fix, and the adaptation goes on from the written value.
 
 Delay line
@@ -435,11 +434,12 @@ Every register group with one enable sits behind one clock gate, so a disabled u
 clock. Three domain gates sit on the root clock. The replica domain clocks the beamformer,
 the FIR filter and the direct normalizer, and each channel domain clocks its reflected
 normalizer and its correlator channel. Below a channel's domain gate sit its shadow chain's
-gate and a group gate for each eight lags (four at ``LAGS = 32``), and below each group gate the gate of the
-group's R4 copy and those of every lag's taps, product and accumulators. A group gate's
-enable is the union of its lags' enables, so with 12 lags two groups of the channel stay still. The delay line, the NCO, the replica FIFO, the tag pipeline, the dump writer,
-the registers and the bridge keep their gates on the root clock, and the reset synchronizers
-are not gated.
+gate and a group gate for each eight lags (four at ``LAGS = 32``), and below each group
+gate the gate of the group's R4 copy and those of every lag's taps, product and
+accumulators. A group gate's enable is the union of its lags' enables, so with 12 lags two
+groups of the channel stay still. The delay line, the NCO, the replica FIFO, the valid and
+first-sample flags that follow each sample down to R4, the dump writer, the registers and the
+bridge keep their gates on the root clock, and the reset synchronizers are not gated.
 
 A domain gate opens for its trigger and stays open for the 31 cycles after it. The trigger is
 an accepted sample for which the domain is on, or a host write of the domain's gain. The
@@ -472,8 +472,8 @@ The ``clk`` tree is built of buf_4 in clusters of at most eight sinks, with a re
 100 um, because the kit's fanout limit of 8 holds on clock nets too. The tree builder balances
 the shallow branches against the deepest one, the lag flops behind their domain, group and lag
 gates, with delay chains, and the flow resizes every buffer inside a chain to buf_1, since it
-drives only the next one. The insertion delay comes out at about 5.1 ns at the slow corner and
-2.0 ns at the fast one (run r13). The port budgets count from the registers' mean arrival, so
+drives only the next one. The insertion delay comes out at about 5.1 ns at the slow corner
+(run r13). The port budgets count from the registers' mean arrival, so
 the ports do not see it.
 
 A ``clk`` stage has 8.695 ns. Setup uncertainty takes 0.261 ns, and the 5% derate takes about
@@ -482,7 +482,7 @@ its setup (up to 0.64 ns) leave about 7 ns for logic and wires, which is what th
 cut to. Three clock limits are checked at sign-off. The registers that capture a port must
 arrive within 0.5 ns of their mean, and the ECO moves a late capture register of the sample
 stream up its own clock path to meet that. Clock pins must see at most 150 ps at the typical
-corner, which on these wires is about 230 ps at the slow corner, so the ECO upsizes every
+corner, which on these wires is about 230 ps at the slow corner (run r08), so the ECO upsizes every
 clock buffer whose sinks see more than 200 ps there. Hold is repaired with 0.08 ns of margin
 on sign-off's own extraction.
 
@@ -501,7 +501,7 @@ At ``LAGS = 32`` with full scan the placed standard cells of the frozen RTL take
 and the six SRAMs 0.461 mm2 (run r08). At 53% they need 3.322 mm2 of core outside the
 0.034 mm2 of keep-out that lies inside the core. With a 15 um margin the 4:3 die for exactly
 53% is 2150 x 1613 um. The outline is frozen at 2144 x 1608 um, the nearest one on which the
-layout was built, where the placed design reads 53.4%. That is larger than the first estimate
+layout was built, where the placed design read 53.4% in run r08 and 53.2% in r13. That is larger than the first estimate
 of about 1,800 x 1,350 um, because the replica path and the lags came out larger on this kit
 than planned.
 
@@ -512,7 +512,7 @@ so that the long wires lie between standard cells, where timing repair can buffe
 The delay-line SRAMs have their pins on one long edge. The upper pair is placed at R0 with
 its pins at the bottom and the lower pair mirrored (MX), so both face a 90 um channel that
 holds the delay-line controller and opens east towards the NCO and the correlator. The dump
-SRAMs start at x = 300 um, mirrored so that their pins face north, and the 105 south pins lie
+SRAMs start at x = 300 um, mirrored so that their pins face north, and the 104 south pins lie
 in the 280 um west of them.
 
 The grid has Metal1 rails under vertical TopMetal1 straps 2.2 um wide at a 75.6 um pitch,

@@ -20,7 +20,7 @@ All runs go through ``signoff run signoff/cre.toml --only bench`` with the clock
 ==================  ===================================================================
 Run                 What it covers
 ==================  ===================================================================
-``workload``        Sustained load, both channels with every lag, one sample every two
+``sustained``       Sustained load, both channels with every lag, one sample every two
                     cycles. Prints ``FIGURE cycles_per_sample``
 ``idle``            Stream arriving, both channels off
 ``partial``         LHCP alone with 12 lags
@@ -52,19 +52,20 @@ control logic, in the sign-off run of r13 as in the first run on commit 26a8244.
 survive.
 For the first three we found no test at the ports that can tell them from the design:
 
-* The tap of a lag never reset. Its value is never used: at the first dump after a core reset
-  every lag counts as inactive in the previous dump, so the tap is overwritten or its output
+* The tap of a lag never reset. Its value is never used, because at the first dump after a
+  core reset every lag counts as inactive in the previous dump, so the tap is overwritten or its output
   replaced by zero before any product uses it.
 * ``writing`` stuck at 0 in the writer's room test. A dump lasts at least ``2 LAGS + 2``
   cycles and takes ``2 LAGS + 1`` to write, so the writer is never busy when a dump ends.
 * The release-in-the-capture-cycle term of the room test stuck at 0. It changes only a
   release that lands in the very cycle a dump ends with the writer's bank full, where the
   interface description allows either outcome.
-* Bit 2 of the LHCP domain's hang-over count stuck at 1 in its decrement. The count then never
-  reaches zero and the domain gate never closes, which costs power and changes no result. The
-  bench may not look inside the design and the mutant run sees only a flattened netlist, so
-  ``scripts/domain_check.sh`` covers it instead: it runs the bench on the RTL inside a wrapper
-  that watches the three domain clocks, and it fails this mutant in three of its four cases.
+* Bit 2 of the LHCP domain gate's open-cycle count stuck at 1 in its decrement. The count
+  then never reaches zero and the domain gate never closes, which costs power and changes no
+  result. The bench may not look inside the design and the mutant run sees only a flattened
+  netlist, so ``scripts/domain_check.sh`` checks the domain clocks instead. It runs the bench
+  on the RTL inside a wrapper that watches the three domain clocks, and it failed this mutant
+  in three of its four cases. The mutant still survives in sign-off's mutant run.
 
 Netlist and layout checks
 -------------------------
@@ -101,7 +102,7 @@ when a tool, file or report section is missing, and each was seen to fail once o
      - No edge on a domain clock from 32 cycles after its last trigger, capture or drain, and
        every domain that opened stood still at some point (RTL, cases ``idle``, ``partial``,
        ``settings``, ``sustained``)
-     - The surviving hang-over mutant written into a copy of the RTL
+     - The surviving open-cycle count mutant written into a copy of the RTL
    * - ``scripts/lag_toggles.tcl``
      - No toggle in the multiplier cone of a disabled lag, in the ``partial`` activity
      - The partial workload of the r03 netlist (two inverters ahead of the isolation)

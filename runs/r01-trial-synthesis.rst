@@ -1,21 +1,22 @@
 r01 Trial synthesis and power estimate at LAGS = 24
-==================================================
+===================================================
 
 Commit 75d7d53, ``make synth`` (ORFS, ``ABC_AREA = 1``, hierarchy kept), then
-``scripts/power.sh`` on the synthesized netlist: a gate-level Verilator run of the testbench
-for the sustained, idle and partial cases, and OpenSTA at the typical corner with that
-activity. The netlist has no parasitics and no clock tree, so the power figures are
+``scripts/power.sh`` on the synthesized netlist, which runs the testbench at gate level in
+Verilator for the sustained, idle and partial cases and then OpenSTA at the typical corner
+with that activity. The netlist has no parasitics and no clock tree, so the power figures are
 estimates.
 
 Cells
 -----
 
 Yosys reported 63,822 cells, of which 2,114 were buffers and 17 ties, so 61,691 logic cells.
-A lag is 769 cells, and everything outside the 48 lags is about 26,900 cells, against the
-plan's 14,900. The excess is in the replica path.
+A lag is 769 cells, and everything outside the 48 lags is about 24,800 logic cells (26,900
+with buffers and ties), against the first estimate of 14,900. The excess is in the replica
+path.
 
 ============================  ==========  ===========
-Unit                          Cells       Plan
+Unit                          Cells       Estimate
 ============================  ==========  ===========
 ``cre_fir``                   9,956       4,000
 ``cre_beamformer``            4,482       2,500
@@ -54,7 +55,7 @@ Unit               Sustained (mW)  Partial (mW)
 
 With a shared part ``S`` of 12 mW and 0.34 mW a lag, the partial ratio is
 ``(S + 12 x 0.34) / (S + 2 LAGS x 0.34)``, which is 57% at 24 lags and still 48% at 32.
-No ``LAGS`` in range meets 45%, and 24 misses the requirement's 50%.
+No ``LAGS`` in range meets 45%, and 24 misses the 50% target.
 
 Decision
 --------

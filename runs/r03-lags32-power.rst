@@ -15,8 +15,8 @@ fell from 9,956 to 6,860 cells and the direct normalizer from 2,851 to 1,956.
    idle          2.86            10.4%
    partial      12.50            45.6%
 
-The partial load lands 0.6 points above the plan's 45% and 4.4 points below the
-requirement's 50%. ``LAGS`` is already at the top of its accepted range, so it stays at 32.
+The partial load lands 0.6 points above the 45% of the sizing rule (design review, row 1)
+and 4.4 points below the 50% target. ``LAGS`` is already at the top of its accepted range, so it stays at 32.
 Note that the clock tree, which is not in this netlist, runs in every workload and will
 raise both ratios a little. The figures are taken again with parasitics and the tree after
 routing.

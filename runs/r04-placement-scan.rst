@@ -1,13 +1,14 @@
 r04 Placement at LAGS = 32 with full scan
 =========================================
 
-``make place`` (ORFS, 4 threads) on the outline of 2144 x 1608 um, then ``make
+Commit 8e8c41d, ``make place`` (ORFS, 4 threads) on the outline of 2144 x 1608 um, then ``make
 check-floorplan``, ``make scan-shift``, ``make gated-flops``, ``make reflected-stages`` and
 ``signoff run signoff/cre.toml --early`` on the placed database. Timing is the flow's own at
 the slow corner in ``func``, with ideal clocks, placement parasitics, 5% OCV and 3%
 uncertainty.
 
-The outline follows from r03's area with scan. Scan flops and the scan-enable tree add
+The outline follows from the area of a placement with scan on the earlier 1948 x 1461 um
+outline. Scan flops and the scan-enable tree add
 about 14% to the standard cells, and the placed cells and SRAMs take 1.76 mm2, so 53%
 needs 3.31 mm2 of core outside the keep-out.
 
@@ -29,6 +30,7 @@ accumulate loops of the lags have about 2 ns to spare. Hold misses (-0.58 ns) si
 SRAM inputs and are left to the repair after the clock tree, as planned. The gated-flop
 share and the stage count were taken on the synthesized netlist, before scan.
 
-Before scan at LAGS = 32 on the old 1948 x 1461 um outline the slack was +1.03 ns at 58.9%
-utilization, and with scan +1.12 ns at 64.9%. Scan therefore costs no setup at this stage.
+Two earlier placements at ``LAGS = 32`` on the 1948 x 1461 um outline, run before this one
+and given no run number, read +1.03 ns at 58.9% utilization before scan and +1.12 ns at
+64.9% with scan. Scan therefore costs no setup at this stage.
 Not run here: clock tree, routing and everything after, power with parasitics.

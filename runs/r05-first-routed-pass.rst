@@ -3,9 +3,8 @@ r05 First routed pass and sign-off run
 
 Commit 5bc20b4, the placed database of r04 taken through ``make cts``, ``make route`` and
 ``make final`` at 8 threads, then ``signoff run`` on the result (every check, both modes,
-slow, typical and fast corners). This was a learning run: the flow met its own timing at
-global route, and sign-off then showed what the next run must fix. An experimental ECO on
-this database is not part of the flow and is not counted here.
+slow, typical and fast corners). The flow met its own timing at global route, and sign-off
+then found the misses below. The post-route ECO tried on this database is run r06.
 
 Flow
 ----
@@ -30,7 +29,7 @@ Sign-off
 
    PASS  size bench coverage mutants gatesim equiv rtl placement macros grid routing antenna
          power ir drc lvs corners parasitics clocks sdc constrained exceptions goals
-   drc   3 of 4 items passed, 2714 s (the fourth is the stale pending row); density not checked
+   drc   3 of 4 items passed, 2714 s
    fail  setup/func/slow_1p08V_125C: -1.0091 ns, u_delay_line/read_index[9]$_DFF_PN1_/Q to
          u_delay_line/u_buffer_gate.u_cell/GATE; 11 of 20746 endpoints miss, by 3.199 ns in all
    fail  hold/func/fast_1p32V_m40C: -0.05269 ns, scan_in[4] to u_core_reset.stage1$_DFF_PN0_/SCD
@@ -55,12 +54,15 @@ run places the SRAM read flops at the pins by script, gives repair slew and capa
 margins of about 30% and a setup margin at global route, and adds a scripted post-route ECO.
 The shift-mode miss is the reset's path through the test-mode bypass into the bridge's
 core-reset flag, which the shift constraints must bound like the function mode's. The scan
-hold miss is at the start of chain 4, on the core reset synchronizer, whose clock comes late;
-the chain will start elsewhere or get a hold margin. The clock tree used only buf_16 cells,
-about 10% of the cell area; a buf_8 tree gave the same timing in a trial. The crossings and
-the unread address bits are now listed in ``signoff/cre.toml``. The IR figure uses the block
-pins as ideal supplies and so understates the drop; the chip's real feed points are still
-to be given.
+hold miss is at the start of chain 4, on the core reset synchronizer, whose clock comes late.
+The chain will start elsewhere or get a hold margin. The clock tree used only buf_16 cells,
+about 10% of the cell area, and r08 then used a buf_8 tree. The crossings and the unread
+address bits are now listed in ``signoff/cre.toml``. The IR figure uses the block pins as
+ideal supplies and so leaves out the chip's grid, whose share of the budget the integration
+notes hand to the chip.
+
+The fourth DRC item was a stale row of the pending list, and the deck's density rules were
+not checked.
 
 The sign-off power of 47.1 mW covers the whole block in the workload run, SRAMs and clock tree
 included, with extracted parasitics. The KLayout deck found no marker. Not run here: the

@@ -1,7 +1,7 @@
 r06 Post-route ECO on the r05 database
 ======================================
 
-The routed and extracted database of r05 was taken through ``flow/eco.tcl`` at 4 threads,
+Commit a520964. The routed and extracted database of r05 was taken through ``flow/eco.tcl`` at 4 threads,
 then through the flow's final report and GDS in the flow variant ``eco``. The run tried the
 ECO stage before it joined the flow. Its database was not signed off.
 

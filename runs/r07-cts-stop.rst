@@ -1,7 +1,7 @@
 r07 Clock tree step stopped by a protected SRAM pin buffer
 ==========================================================
 
-First run with the SRAM pins script, slew and load margins of 20%, a buf_8 clock tree and
+Commit 462db2f, the first run with the SRAM pins script, slew and load margins of 20%, a buf_8 clock tree and
 0.2 ns of setup margin at global routing, on the netlist of r04. Placement gave 224 read
 registers moved to their SRAM outputs and 294 buffers at the SRAM inputs, and setup of
 +0.64 ns at the slow corner. The clock tree step then stopped in hold repair:

@@ -36,10 +36,10 @@ Sign-off
    fail  port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0] ...
    fail  slew/func/typ_1p20V_25C: 156.23 ps (at most 150), u_delay_line/write_pending$_DFF_PN0_/CLK;
          3 of 10078 pins over
-   fail  structure, crossings: nothing fails under their pending rows, which must go
    figures: synth_cells=72673 cell_area_um2=1.4051e+06 power_mw=38.296 hold_slack_ns=0.032312
 
-The SRAM pin placement removed every SRAM slew and load miss of r05, the hold misses of r05
+The structure and crossings checks failed only because their pending rows had nothing left
+to hold, and the rows were removed. The SRAM pin placement removed every SRAM slew and load miss of r05, the hold misses of r05
 are gone, and the shift-mode reset bound closed the shift setup miss. The buf_8 tree took the
 sign-off power of the workload from 47.1 to 38.3 mW.
 
@@ -64,7 +64,7 @@ sign-off's figure. The ECO now times against sign-off's extraction of the routed
 The tree builder leaves the root of a 16-sink gated tree unbuffered, and antenna diodes and
 hold buffers added later push a few leaf nets over 8. A step after the tree and in the ECO
 splits every clock net over 8 sinks into groups of neighbours, each behind its own buf_8.
-Three clock pins see 156 ps of slew at the typical corner, 231 ps at the slow one; the ECO
+Three clock pins see 156 ps of slew at the typical corner and 231 ps at the slow one. The ECO
 doubles the size of any clock buffer whose sinks see over 200 ps at the slow corner. The scan
 outputs are stitched after the ports were buffered, so the ECO puts a buffer between each
 scan-out AND and its port.

@@ -3,7 +3,7 @@ r10 Sign-off pass
 
 Commit c2b911d. The routed database of r09 (placement of r08, tree and routing of r09) taken
 through the ECO again with the slow-edge buffers, its final report and GDS, then
-``signoff run --record``, which wrote ``runs/signoff.csv``. The project's checks then ran on
+``signoff run --record``, which wrote ``runs/signoff.csv`` (since rewritten by later runs). The project's checks then ran on
 the final layout and netlist.
 
 ECO
@@ -37,7 +37,7 @@ Sign-off
 
 Hold passes by 2 ps, the thinnest margin of the run. The SRAMs are clocked 0.2 to 0.65 ns
 after the registers' mean (3.40 to 3.82 ns against 3.18 ns at the slow corner), where the tree
-builder balanced them; the read paths keep 1.06 ns of setup slack and the SRAM inputs
+builder balanced them. The read paths keep 1.06 ns of setup slack and the SRAM inputs
 0.96 ns, so no offset was set for them.
 
 Project checks
@@ -60,15 +60,16 @@ Partial power               20.20 of 39.32 mW, 51.4% (at most 50%)      fail
 Power is standard-cell power at the typical corner with sign-off's extraction, from
 gate-level runs of the final netlist. OpenSTA's ``read_saif`` stopped at the flattened net
 names, which hold the divider, so ``scripts/power.tcl`` now reads the records itself and sets
-each net's activity on its driver; every one of the 82,479 driven nets was annotated. The
+each net's activity on its driver. Every one of the 82,479 driven nets was annotated. The
 sustained figure with the SRAMs, 39.4 mW, is close to sign-off's 38.4 mW for its own run of
 the workload.
 
 Both ratios miss because of the clock tree. In the idle run the tree takes 4.56 of 7.35 mW:
 2.09 mW in the clock buffers that run above the gates, 1.55 mW in 154 delay buffers that the
 tree builder strings ahead of the ungated register branch to balance it against the gated
-branches, and 0.23 mW in the 305 clock gates. The same 1.55 mW runs in every workload;
-without it idle would be 15.3% and partial 49.4%, so the buffers above the gates must shrink
+branches, and 0.23 mW in the 305 clock gates. Run r11 later found that only 24 of those delay
+buffers sit ahead of the ungated flops. The same 1.55 mW runs in every workload. Without it
+idle would be 15.3% and partial 49.4%, so the buffers above the gates must shrink
 too. The next run must balance that branch with fewer and smaller delay cells or gate the
 126 flops that sit on it, drive the upper tree with smaller buffers, and be judged on power
 before routing.

@@ -2,16 +2,15 @@ r11 Clock domains, judged at the tree stage
 ===========================================
 
 Commits b24b72d (breakdown of r10), 26a8244 (the change) and 518809d (the tree stage's fix).
-This run broke r10's power down
-by unit and by clock-tree level, found the cause of the two failing ratios, and judged the
-changes at the clock-tree stage before anything was routed.
+This run broke r10's power down by unit and by clock-tree level, found the cause of the two
+failing ratios, and judged the changes at the clock-tree stage before anything was routed.
 
 Breakdown of r10
 ----------------
 
 ``scripts/power.sh`` on r10's final netlist with sign-off's typical extraction and r10's
 gate-level activity, standard cells only, in mW. A clock cell's level counts the gates above
-it: above the first gate it runs whenever ``clk`` runs.
+it, and a cell above the first gate runs whenever ``clk`` runs.
 
 .. code-block:: text
 
@@ -44,11 +43,13 @@ Cause
 Of the 7.35 mW of idle power, 3.96 mW is the tree above the first gates and the gates
 themselves. All gates except the lags' hung on the root clock, so that tree reached about
 100 gates, the 111 ungated ``clk`` flops and six SRAMs all over the die, with buf_8 only. The tree
-builder then balanced every shallow branch against the deepest one (root, channel gate, a
-tree over the channel's lags, lag gate, lag tree; up to 29 buffer levels) with 129 buf_8
-delay buffers, most of them in chains ahead of single gates (16 ahead of the FIR's fold
-gate). The r10 record had put the 1.55 mW of delay buffers ahead of the ungated flops alone,
-and the breakdown shows that only 24 of them are. Of the 2.8 mW outside the tree, 0.70 mW is the beamformer's multipliers, which saw
+builder then balanced every shallow branch against the deepest one, which runs from the
+root through a channel gate, a tree over the channel's lags, a lag gate and the lag's own
+tree, up to 29 buffer levels in all. It did so with 129 buf_8 delay buffers, most of them in
+chains ahead of single gates (16 ahead of the gate of the FIR's symmetric pre-adders). The
+r10 record had put the 1.55 mW of delay buffers ahead of the ungated flops alone, and the
+breakdown shows that only 24 of them are. Of the 2.8 mW outside the tree, 0.70 mW is the
+beamformer's multipliers, which saw
 every input sample with the replica path off, because the input data register feeds them
 straight, and 0.29 mW the two reflected normalizers for the same reason. The rest is the
 delay line, NCO and replica FIFO, which run in idle, the dump writer and the input port.
@@ -57,9 +58,9 @@ Change
 ------
 
 * Replica, LHCP and RHCP domain gates on the root clock, each open for its trigger and the
-  31 cycles after it; the LHCP and RHCP domain gates replace the channels' own gates.
+  31 cycles after it. The LHCP and RHCP domain gates replace the channels' own gates.
 * Four lag-group gates under each channel, enabled by the union of their lags' enables.
-* Operands of a path that is off held at zero by its active or committed setting; the
+* Operands of a path that is off held at zero by its active or committed setting. The
   beamformer keeps its weights on its multipliers and swaps the samples between beats.
 * Tree of buf_4, and the delay buffers inside a balancing chain resized to buf_1.
 
@@ -91,10 +92,10 @@ Added to r10's gate-level power of everything outside the tree, the buf_4 tree g
 12% idle and 50% partial, so the partial ratio still had no margin. The beamformer's static
 weights and the lag groups were added for that. With them the committed tree is the last row
 (the lag groups' open fractions are the channel gate's for active groups and zero for the
-others), and the same sum gives about 12% idle and 49% partial. The first clean run of
-commit 26a8244 stopped in the tree stage, because ``insert_buffer`` found the parasitics out
-of date after the chain resize (EST-0104); the resize is now followed by
-``estimate_parasitics``, and the committed tree above comes from that fixed step on the same
+others), and the same sum gives about 12% idle and 49% partial. A first ``make signoff`` of
+commit 26a8244 from a clean clone, given no run number, stopped in the tree stage, because
+``insert_buffer`` found the parasitics out of date after the chain resize (EST-0104). The
+resize is now followed by ``estimate_parasitics``, and the committed tree above comes from that fixed step on the same
 placement, with setup at +0.05 ns and hold at 0.00 ns after the tree's repair.
 
 Gate-level estimate at the tree stage
@@ -112,10 +113,11 @@ by ``estimate_parasitics -spef_file`` and new gate-level runs of the three workl
    idle/full 12.4% (at most 15%), partial/full 48.7% (at most 50%)
 
 Both ratios are met before routing, idle with 2.6 points of margin and partial with 1.3,
-short of the 3 points that routing was expected to need. The tree above the first gates is
+short of the 3 points that the aim of 47% at the tree stage would have left for routing. The tree above the first gates is
 now 2.2 mW in every workload, against 4.0 mW in r10, and the beamformer's static weights
 saved only 0.1 mW of its 2.1 mW. The route went ahead on this tree, since no remaining change
 was judged to reach 47% without another pass of the RTL (the FIR, 3.9 mW, and the always-on
 tree to the SRAMs and the 111 ungated flops, 0.8 mW, are the largest shared items left). This
-run reached no routing and no sign-off; the clean run r12 did both.
+run reached no routing and no sign-off. Run r12 routed the change and ran sign-off, which
+stopped at the clock checks.
 

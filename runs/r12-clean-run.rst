@@ -48,10 +48,12 @@ The input port's valid flop has no gate, so the tree builder put it on the branc
 ungated registers, which it balanced against the whole tree with a delay chain, while the
 72 data flops of the same port sit behind their gate on another branch. The flop came out
 0.66 ns after the port's mean. The ECO now moves any of the 73 capture registers that is more
-than 0.3 ns late up its own clock path, to the net whose arrival is nearest the mean (on this
-database ``u_input.valid_q`` went from 6.00 to 5.21 ns against a mean of 5.14 ns).
+than 0.3 ns late up its own clock path, to the net whose arrival is nearest the mean. In a
+trial of the fixed ECO on this database, ``u_input.valid_q`` went from 6.00 to 5.21 ns
+against a mean of 5.14 ns, by the ECO's own timing on sign-off's extraction, which reads the
+arrivals a little later than sign-off's clock check.
 
-The seven ``u_delay_line`` flops hang on one buf_8 leaf that the ECO had already upsized from
+Seven of the eight slow clock pins are ``u_delay_line`` flops, which hang on one buf_8 leaf that the ECO had already upsized from
 buf_4, with an antenna diode on the same net, and saw 277 ps at the slow corner. The ECO's
 upsizing was one step only. It now upsizes a second time where the first was not enough, and
 splits a net that is still slow behind buf_16 into two halves with a buf_8 each.

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Bantry-CRE was built in a series of runs, from the first trial synthesis to the clean sign-off
-run, and each row here is a run that decided something. Timing is at the slow corner in ``func`` with 5% OCV
-and 3% uncertainty, from the flow's own timer (ideal clocks before the tree) unless marked as
-sign-off's. Hold is the worst of the slow and fast corners. Area is the standard-cell area
+Bantry-CRE was built in a series of runs, from the first trial synthesis to the sign-off of
+release 1.0 from a clean checkout, and each row here is a run that decided something. Each
+has a run record of its own, except r02, whose figures are only those in the row. Timing is
+at the slow corner in ``func`` with 5% OCV and 3% uncertainty, from the flow's own timer
+(ideal clocks before the tree) unless marked as sign-off's, whose WNS is the worst of setup
+and recovery. Hold is the worst of the slow and fast corners. Area is the standard-cell area
 without macros, placed unless marked. Blank cells were not reached.
 
 .. list-table::
