@@ -9,9 +9,9 @@ its south edge. It runs on two asynchronous clocks, ``clk`` at 115 MHz and ``pcl
 The north-east corner of the outline is a keep-out for the chip's process and temperature
 monitor.
 
-The views and figures below come from run r13, which gave SIGNOFF PASS with
-+0.349 ns of setup slack and +0.043 ns of hold slack over both modes and
-the slow and fast corners.
+The views and figures below come from run r14, ``make signoff`` from a clean checkout of
+release 1.0, which gave SIGNOFF PASS with +0.419 ns of setup slack, +0.349 ns of recovery
+slack and +0.043 ns of hold slack over both modes and the slow and fast corners.
 
 Outline and keep-out
 --------------------
@@ -83,8 +83,8 @@ of two neighbours is wider than 5 um and they run side by side for more than 50 
 kit's TM2.bR). The chip's own grid may pass over the keep-out, but the block gives it
 nothing to connect to there.
 
-The requirement of 3% static IR drop per rail covers the chip's grid and the block's
-together, because their drops add. Sign-off measured 0.068% on each rail with
+The 3% limit on static IR drop per rail covers the chip's grid and the block's together,
+because their drops add. Sign-off measured 0.068% on VSS and 0.062% on VDD in run r14, with
 the TopMetal1 straps as ideal supplies, and the chip's grid down to those straps can take the
 rest.
 
@@ -111,10 +111,10 @@ derates are 0.95 early and 1.05 late on both cell and net delays. Every input wa
 an ``sg13g2_buf_4`` and every output loaded with 20 fF.
 
 The clock reaches the block's registers through its own tree. At the slow corner the mean
-arrival is 5.06 ns after the ``clk`` pin and 0.95 ns
-after the ``pclk`` pin. The port budgets below count from these mean arrivals, so the chip
-should balance its tree to the block's clock pins with these insertion delays. The Liberty
-models carry the exact timing from each pin.
+arrival is 5.06 ns after the ``clk`` pin and 0.95 ns after the ``pclk`` pin (run r14). The
+port budgets below count from these mean arrivals, so the chip should balance its tree to
+the block's clock pins with these insertion delays. The Liberty models carry the exact
+timing from each pin.
 
 Resets
 ------
@@ -249,8 +249,9 @@ Power
 
 The figures are standard-cell power at the typical corner (1.20 V, 25 C), from gate-level
 runs of the final netlist with sign-off's extraction, ``clk`` at 115 MHz. The SRAMs are given
-apart and are left out of the shares. Each workload is a run of the testbench (``workload``,
-``idle`` and ``partial`` in Verification, section Runs).
+apart and are left out of the shares. Each workload is a run of the testbench (``sustained``,
+``idle`` and ``partial`` in Verification, section Runs), and the figures are those of run
+r14.
 
 ===============  ===========================================  ==========================  ===========================  ==============================
 Workload         Activity                                     Standard cells (mW)         SRAMs (mW)                   Share of full load
@@ -284,7 +285,11 @@ Constraints, function          ``cre_func.sdc``                     ``func``
 Constraints, scan shift        ``cre_shift.sdc``                    ``shift``
 =============================  ===================================  ==============  ========================
 
-The netlist without physical cells is for simulation and timing. The one with physical cells
+The SPEF files are sign-off's extraction. The kit's extraction rules are nominal only, so
+the slow and fast files carry the same values and differ in ``*C_UNIT`` (1.12 and 0.88 pF),
+which scales every capacitance. A reader that ignores ``*C_UNIT`` gets nominal
+capacitance at both corners. The netlist without physical cells is for simulation and
+timing. The one with physical cells
 also lists the fill and other cells that have no function, for LVS at the chip level.
 
 The abstract gives the notched outline on the OVERLAP layer, every signal pin on its layer,
@@ -302,12 +307,10 @@ the mean arrival, with no procedure of the sign-off installation left in them.
 Known limits and open items
 ---------------------------
 
-* The idle and partial shares missed their targets in run r10, at 18.7% and 51.4% of full
-  load, because of the power of the clock tree above the clock gates. The clock gating was
-  changed after the RTL freeze to stop that tree while a domain is idle (Bantry-CRE
-  specification, section Clock gating), and r13 meets both, at 12.7% and 48.9%. The partial
-  share has 1.1 points of margin.
-* Hold passes by 0.043 ns at the fast corner and 0.068 ns at the slow one (r13). The block's
+* The partial share has 1.1 points of margin (48.9% against 50% in run r14), after the
+  clock-gating change made after the RTL freeze (Bantry-CRE specification, section Clock
+  gating).
+* Hold passes by 0.043 ns at the fast corner and 0.068 ns at the slow one (r14). The block's
   clock insertion delay is about 5.1 ns at the slow corner and 2.0 ns at the fast one, so a
   chip that times the block from its Liberty models must balance its own tree to it.
 * No capture mode has its own constraints. Capture paths are the functional paths, timed in

@@ -473,7 +473,7 @@ The ``clk`` tree is built of buf_4 in clusters of at most eight sinks, with a re
 the shallow branches against the deepest one, the lag flops behind their domain, group and lag
 gates, with delay chains, and the flow resizes every buffer inside a chain to buf_1, since it
 drives only the next one. The insertion delay comes out at about 5.1 ns at the slow corner
-(run r13). The port budgets count from the registers' mean arrival, so
+(runs r13 and r14). The port budgets count from the registers' mean arrival, so
 the ports do not see it.
 
 A ``clk`` stage has 8.695 ns. Setup uncertainty takes 0.261 ns, and the 5% derate takes about
@@ -498,12 +498,12 @@ other pin is on the south edge. The outline is fixed at RTL freeze from the meas
 53% utilization, counted as standard cells plus macros over the core less the keep-out.
 
 At ``LAGS = 32`` with full scan the placed standard cells of the frozen RTL take 1.300 mm2
-and the six SRAMs 0.461 mm2 (run r08). At 53% they need 3.322 mm2 of core outside the
-0.034 mm2 of keep-out that lies inside the core. With a 15 um margin the 4:3 die for exactly
-53% is 2150 x 1613 um. The outline is frozen at 2144 x 1608 um, the nearest one on which the
-layout was built, where the placed design read 53.4% in run r08 and 53.2% in r13. That is larger than the first estimate
-of about 1,800 x 1,350 um, because the replica path and the lags came out larger on this kit
-than planned.
+and the six SRAMs 0.461 mm2 (run r08). At 53% they need 3.322 mm2 of core outside the 0.034
+mm2 of keep-out that lies inside the core. With a 15 um margin the 4:3 die for exactly 53%
+is 2150 x 1613 um. The outline is frozen at 2144 x 1608 um, the nearest one on which the
+layout was built, where the placed design read 53.4% in run r08 and 53.2% in r14. That is
+larger than the first estimate of about 1,800 x 1,350 um, because the replica path and the
+lags came out larger on this kit than planned.
 
 The SRAM pins allow 0.6 ns of slew and 64 fF of load. After global placement each read
 register moves to its SRAM output pin and each driven SRAM input gets a buffer at its pin,

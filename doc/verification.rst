@@ -48,8 +48,7 @@ Coverage and mutants
 
 Coverage and mutants run in CI. On the RTL of the clock-domain change they reached 98.5% of
 lines and 97.2% of branches, and caught 29 of 30 mutants over all modules and 17 of 20 in
-control logic, in the sign-off run of r13 as in the first run on commit 26a8244. Four mutants
-survive.
+control logic, in the sign-off runs of r13 and r14. Four mutants survive.
 For the first three we found no test at the ports that can tell them from the design:
 
 * The tap of a lag never reset. Its value is never used, because at the first dump after a

@@ -53,10 +53,11 @@ trial of the fixed ECO on this database, ``u_input.valid_q`` went from 6.00 to 5
 against a mean of 5.14 ns, by the ECO's own timing on sign-off's extraction, which reads the
 arrivals a little later than sign-off's clock check.
 
-Seven of the eight slow clock pins are ``u_delay_line`` flops, which hang on one buf_8 leaf that the ECO had already upsized from
-buf_4, with an antenna diode on the same net, and saw 277 ps at the slow corner. The ECO's
-upsizing was one step only. It now upsizes a second time where the first was not enough, and
-splits a net that is still slow behind buf_16 into two halves with a buf_8 each.
+Seven of the eight slow clock pins are ``u_delay_line`` flops, which hang on one buf_8 leaf
+that the ECO had already upsized from buf_4, with an antenna diode on the same net, and saw
+277 ps at the slow corner. The ECO's upsizing was one step only. It now upsizes a second
+time where the first was not enough, and splits a net that is still slow behind buf_16 into
+two halves with a buf_8 each.
 
 The fix went into commits 43dca6c, f14fd40 and 07cb525, and ``make signoff`` ran again in the
 same checkout as r13.

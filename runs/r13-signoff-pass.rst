@@ -78,7 +78,10 @@ and the reflected normalizers at 0.004 mW or less in idle.
 Project checks
 --------------
 
-Every project check of ``make signoff`` passed on the final layout and netlist.
+Every project check of ``make signoff`` passed on the final layout and netlist. This run was
+not one command from a clean checkout, because it reused r12's checkout and its views were
+written by a separate ``make views``. Run r14 repeated it from a clean checkout of the
+release commit.
 
 ==========================  ==========================================  ========
 Check                       Result                                      Verdict
@@ -88,8 +91,8 @@ Scan shift, final layout    8 chains, 10,093 flops, 0 mismatches        pass
 Gated flops, final netlist  9,980 of 10,093 (98.9%)                     pass
 Reflected stages            6 on every path to all 2,944 accumulators   pass
 Four-state reset check      Control outputs known, ID read correct      pass
-Domain clocks, RTL          Every domain stood still after its hang-    pass
-                            over in idle, partial, settings, sustained
+Domain clocks, RTL          Every domain stood still 32 cycles after    pass
+                            its last trigger in all four cases
 Power                       Idle 12.7%, partial 48.9% of 34.96 mW       pass
 Disabled-lag toggles        0 in 11,759 nets of 52 disabled lags        pass
 DC current density          worst 0.183 of the limit (VSS, Metal1)      pass

@@ -138,3 +138,12 @@ without macros, placed unless marked. Blank cells were not reached.
      - 0
      - 0 (router and KLayout deck)
      - 1.41 (sign-off)
+   * - r14 clean ``make signoff`` of release 1.0, SIGNOFF PASS, every project check passes
+     - f9365c8
+     - ECO, GDS, sign-off, project checks, views, release run
+     - +0.349 (sign-off)
+     - 0.00
+     - +0.043 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 1.41 (sign-off)
