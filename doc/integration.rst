@@ -322,6 +322,10 @@ Known limits and open items
 * The timing models carry no on-chip variation or uncertainty, and no model of the ``shift``
   mode or the typical corner is written. The resets, scan ports and clock-tree arcs are not
   among the figures that ``check-timing-model`` compares.
+* One net inside the block, the input of the hold buffer ``u_correlator/hold20854`` at
+  x = 810 um, y = 686 um, reads a cumulative antenna ratio of 203.8 against 200 when the
+  kit's antenna deck counts only diodes on the net as protection (run r14, section Stricter
+  antenna reading). Sign-off's antenna check and DRC pass it.
 * The abstract has no antenna values. The chip's router cannot see how much gate area lies
   behind a pin, so long chip nets into the block's inputs should get a diode at the pin.
 * The IR figure assumes ideal supplies at the TopMetal1 straps. The chip's grid adds its own

@@ -134,10 +134,27 @@ after the command, with ``signoff/pending`` empty:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS cre: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Stricter antenna reading
+------------------------
+
+After the run, the kit's antenna deck was run with KLayout on ``cre.gds`` in a copy changed
+so that a net counts as protected only by a diode of over 0.16 um2 on the net itself, and
+not by a driver that only a higher metal joins (13 minutes, 4 GB). It flags one net, the
+input ``u_correlator/rotated_q[2]`` of the ECO's hold buffer ``u_correlator/hold20854``
+(sg13g2_dlygate4sd3_1, at x = 810 um, y = 686 um), on both gate fingers:
+
+.. code-block:: text
+
+   Ant.b_Metal2 .. Ant.b_TopMetal2   2 items each, same two gates
+   m1_ratio 3.87   m2_ratio 199.98   sum_m1_m2 203.85 (at most 200)   has_diode 0
+
+Sign-off's antenna check and its DRC run pass this net. It is left as it is in release 1.0
+and listed among the integration notes' known limits. A diode at that buffer's input in the
+ECO would clear it.
+
 Not checked
 -----------
 
-Density rules are not in sign-off's DRC run, and the kit's stricter antenna deck for nets
-that cross the block's edge was not run on this GDS. The equivalence checks compare the
-netlists with ``scan_en`` and ``test_mode`` at 0 only, and 14 of 31,423 compare points of
-the RTL check rest on 20,000 random cycles instead of a proof.
+Density rules are not in sign-off's DRC run. The equivalence checks compare the netlists
+with ``scan_en`` and ``test_mode`` at 0 only, and 14 of 31,423 compare points of the RTL
+check rest on 20,000 random cycles instead of a proof.
