@@ -14,10 +14,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 CONSTRAINTS = constraints/cre_func.sdc
-FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/routing_layers.tcl flow/floorplan.tcl flow/macro_placement.tcl \
-	flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/routing_layers.tcl flow/floorplan.tcl flow/pin_positions.tcl \
+	flow/macro_placement.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 
-.PHONY: pin-table tree-power synth floorplan place cts route extract eco-parasitics eco final signoff x-check domain-check lag-toggles current-density check-floorplan scan-shift gated-flops reflected-stages power image ci times FORCE
+.PHONY: pin-check pin-table tree-power synth floorplan place cts route extract eco-parasitics eco final signoff x-check domain-check lag-toggles current-density check-floorplan scan-shift gated-flops reflected-stages power image ci times FORCE
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -40,11 +40,11 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) $(OUTLIN
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-# Placement, with the pins placed after a first global placement and the scan chains stitched after the second
+# Placement, with the scan chains stitched after global placement
 place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sram_pins.tcl flow/scan_stitch.tcl \
-	flow/pins.tcl flow/scan_enable.tcl flow/place_timing.tcl
+	flow/scan_enable.tcl flow/place_timing.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 
@@ -54,7 +54,7 @@ LAYOUT_CORES = 8
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/sram_clock.tcl flow/clock_fanout.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/sram_clock.tcl flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_cts
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) cts
 
@@ -87,7 +87,7 @@ ECO_REPORTS = $(BUILD)/reports/ihp-sg13g2/cre/eco
 
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/clock_fanout.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/cre/eco $(BUILD)/objects/ihp-sg13g2/cre/eco
 	ECO_RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) ECO_REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
 		ECO_SLOW_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
@@ -179,6 +179,7 @@ signoff: final
 	$(MAKE) power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_PARASITICS=$(FINAL_PARASITICS) || status=1; \
 	$(MAKE) lag-toggles || status=1; \
 	$(MAKE) current-density || status=1; \
+	$(MAKE) pin-check || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -203,6 +204,10 @@ tree-power: $(RESULTS)/4_cts.odb
 	TREE_DATABASE=$< TREE_ACTIVITY=$(BUILD)/gate_activity.tsv TREE_REPORT=$(BUILD)/tree_power.txt \
 		openroad -no_init -exit scripts/tree_power.tcl
 	cat $(BUILD)/tree_power.txt
+
+# Signal pins of the final layout against the pin table of the integration notes
+pin-check:
+	scripts/pin_check.sh $(FINAL)
 
 # Pin table of the integration notes, from the final layout
 pin-table:

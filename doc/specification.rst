@@ -477,11 +477,24 @@ gates, with delay chains, and the flow resizes every buffer inside a chain to bu
 drives only the next one. The SRAMs are the exception. The tree builder would pad them up to
 the registers' mean arrival, after the registers that drive their pins, and their hold time of
 up to 1.08 ns at the slow corner would then need hold buffers on every address and data input.
-The flow clocks each SRAM instead from the node of its own branch that arrives about 1.5 ns
-before the mean and removes the rest of its chain, which also gives the read path that time. The
-node must be driven by a buffer that can take the wire to the SRAM. In release 1.1's candidate
-two delay-line SRAMs hung on buf_1 cells inside delay chains, which failed sign-off (run
-record r20).
+The flow clocks each SRAM instead through a buf_8 of its own, placed beside the node of its own
+branch that arrives about 1.5 ns before the mean, and removes the rest of its chain, which also
+gives the read path that time. The wires from those nodes to the SRAMs run 500 to 800 um, and
+a buf_8 drives them with edges of 0.17 to 0.29 ns at the slow corner on placement estimates
+(run r21), against the SRAM clock pin's limit of 0.595 ns. A chain buffer more than 100 um
+from the next one keeps its size too. The tree step stops if an SRAM clock pin is driven by a
+buf_1 or by a cell of a delay chain, and the ECO stops on the same fault at a clock pin that it
+moves. In release 1.1's candidate two delay-line SRAMs hung on buf_1 cells inside delay
+chains, which failed sign-off with SRAM clock edges of 1.585 ns (run record r20).
+
+The lead takes time from the paths into the SRAMs and gives it to the read paths. At sign-off
+of run r20, with the SRAMs clocked 0.2 to 1.2 ns ahead of the mean, the paths into the SRAMs
+kept at least 1.49 ns of setup at the slow corner and 5.78 ns at the fast corner, the read
+paths 2.55 ns and 6.26 ns, and the SRAM inputs 0.32 ns and 0.13 ns of hold. A smaller lead
+would take hold margin from the SRAM inputs and bring back their hold buffers, while the
+setup margins leave room for the full 1.5 ns, so the lead stays at 1.5 ns. The +0.110 ns at
+an SRAM's ``A_MEN`` that run r18 reported after the ECO is where the ECO's setup repair
+stopped at its margin of 0.1 ns, which is now 0.35 ns.
 The insertion delay comes out at about 5.1 ns at the slow corner (runs r13 and r14). The port
 budgets count from the registers' mean arrival, so the ports do not see it.
 
@@ -503,7 +516,10 @@ chip's process and temperature monitor. The keep-out holds no cells and no routi
 power grid stops at its edge. The four delay-line SRAMs form a 2 x 2 block in the north-west
 corner, the two dump SRAMs sit along the south edge with their pins facing north, and the
 correlator fills the centre and east. The sample stream enters on the west edge and every
-other pin is on the south edge. The outline is fixed at RTL freeze from the measured area at
+other pin is on the south edge. Every signal pin sits where release 1.0 placed it. The
+floorplan places them from a list generated from that layout (``flow/pin_positions.tcl``),
+so the pin placer has none left to move, and a project check compares the final layout's pin
+table with the integration notes' table. The outline is fixed at RTL freeze from the measured area at
 53% utilization, counted as standard cells plus macros over the core less the keep-out.
 
 At ``LAGS = 32`` with full scan the placed standard cells of the frozen RTL take 1.300 mm2

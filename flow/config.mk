@@ -50,9 +50,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# Signal pins
+# Every signal pin keeps its position of release 1.0, placed from a list taken from that layout, so the
+# flow's pin placer finds none left to place.
+export IO_CONSTRAINTS = $(FLOW_DIR)/pin_positions.tcl
+
 # Placement
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PLACE_PINS_ARGS = -exclude top:* -exclude right:* -min_distance 2 -corner_avoidance 20
 export PLACE_DENSITY_LB_ADDON = 0.15
 # Extracted long nets read about 1.5 times their estimated capacitance in run r05, so slew and load are repaired
 # with margin at every stage.

@@ -7,10 +7,11 @@ source $::env(FUNCTIONAL_SDC_FILE)
 # The tree builder balances the shallow branches with chains of the tree's buffer, and most
 # of them run in every workload. Inside a chain each buffer drives only the next one, so buf_1
 # gives about the same delay for a fraction of the power. The last buffer of each chain keeps
-# its size, since it drives the branch.
+# its size, since it drives the branch, and so does a buffer more than 100 um from the next one.
 set block [ord::get_db_block]
 set chain_buffers {}
 set resized 0
+set chain_hop_limit [ord::microns_to_dbu 100]
 foreach inst [$block getInsts] {
   if {![regexp {(^|/)delaybuf_} [$inst getName]]} continue
   set loads {}
@@ -23,10 +24,12 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {[llength $loads] == 1 && [regexp {(^|/)delaybuf_} [[lindex $loads 0] getName]]} {
-    lappend chain_buffers [$inst getName]
-    incr resized
-  }
+  if {[llength $loads] != 1 || ![regexp {(^|/)delaybuf_} [[lindex $loads 0] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [[lindex $loads 0] getLocation] load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) > $chain_hop_limit} continue
+  lappend chain_buffers [$inst getName]
+  incr resized
 }
 foreach name $chain_buffers {
   replace_cell [get_cells $name] sg13g2_buf_1
@@ -34,7 +37,11 @@ foreach name $chain_buffers {
 puts "Delay chain buffers resized to buf_1: $resized"
 estimate_parasitics -placement
 
-# SRAM clocks
+# Port registers' clock arrival
+source [file join [file dirname [info script]] port_clocks.tcl]
+estimate_parasitics -placement
+
+# SRAM clocks, and tree buffers left without loads
 source [file join [file dirname [info script]] sram_clock.tcl]
 estimate_parasitics -placement
 
@@ -42,6 +49,10 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_fanout.tcl]
 detailed_placement
 estimate_parasitics -placement
+
+# Stop on a moved clock pin on a chain cell
+source [file join [file dirname [info script]] clock_drivers.tcl]
+check_clock_drivers [concat [lmap name $sram_taps {string cat $name /A_CLK}] $::moved_clock_pins]
 
 # Timing repair
 # Setup is repaired with margin here, because global routing reads it worse than placement parasitics do and

@@ -20,6 +20,11 @@ for tool in yosys verilator sta timeout awk; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -f "$netlist" ] || fail "no netlist $netlist"
+
+# Only a flat netlist can be read. In a hierarchical one the activity reaches only the top-level nets, and the
+# figures come out wrong without any error (a partial ratio of 95.7% on one synthesized netlist).
+modules=$(grep -c '^ *module ' "$netlist" || true)
+[ "$modules" -eq 1 ] || fail "$netlist holds $modules modules, not one flat module; flatten it first (yosys flatten)"
 if [ -n "$parasitics" ]; then
     [ -f "$parasitics" ] || fail "no parasitics $parasitics"
     parasitics=$(realpath "$parasitics")
