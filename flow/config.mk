@@ -80,6 +80,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # The SRAMs are clocked 1.5 ns ahead of the registers, so that their inputs need few hold buffers and keep
 # several nanoseconds of setup.
 export SRAM_CLOCK_LEAD = 1.5
+# Trial settings of run r21 (see its record): SRAM_CLOCK_BUFFER=sg13g2_buf_4 and TREE_PORT_CLOCKS=0 rebuild its
+# dropped tree-stage variants.
+export SRAM_CLOCK_BUFFER ?= sg13g2_buf_8
+export TREE_PORT_CLOCKS ?= 1
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing

@@ -38,8 +38,11 @@ puts "Delay chain buffers resized to buf_1: $resized"
 estimate_parasitics -placement
 
 # Port registers' clock arrival
-source [file join [file dirname [info script]] port_clocks.tcl]
-estimate_parasitics -placement
+set ::moved_clock_pins {}
+if {$::env(TREE_PORT_CLOCKS)} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  estimate_parasitics -placement
+}
 
 # SRAM clocks, and tree buffers left without loads
 source [file join [file dirname [info script]] sram_clock.tcl]

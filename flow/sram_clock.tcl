@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     }
   }
   set driver [[$best_net getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_sram_[llength $sram_taps]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] "clkbuf_sram_[llength $sram_taps]"]
   set buffered [odb::dbNet_create $block "clknet_sram_[llength $sram_taps]"]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $best_net
