@@ -96,7 +96,8 @@ when a tool, file or report section is missing, and each was seen to fail once o
    * - ``scripts/power.sh``
      - Standard-cell power of the three workloads and both ratios, from gate-level activity,
        with a breakdown by unit and clock-tree level
-     - The idle activity of r10 with the design instance renamed (``POWER_ACTIVITY_DIR``)
+     - The idle activity of r10 with the design instance renamed (``POWER_ACTIVITY_DIR``), and
+       r14's hierarchical synthesized netlist
    * - ``scripts/domain_check.sh``
      - No edge on a domain clock from 32 cycles after its last trigger, capture or drain, and
        every domain that opened stood still at some point (RTL, cases ``idle``, ``partial``,
@@ -120,14 +121,22 @@ when a tool, file or report section is missing, and each was seen to fail once o
      - Writes the integration notes' pin table, and stops on a database without pins or
        with a pin that has no shape
      - A pin with its shape removed, every pin removed, a file that is no database
+   * - ``scripts/pin_check.sh``
+     - The final layout's pin table against the integration notes' table, byte for byte, which
+       holds every signal pin at its position of release 1.0
+     - r20's layout (116 pins moved, run record r21)
+   * - ``flow/clock_drivers.tcl``
+     - A stop in the tree stage and the ECO: no moved SRAM, port-register or gate clock pin is
+       driven by a buf_1 or a delay-chain cell
+     - r18's tree-stage database (three SRAM clock pins, run record r21)
    * - ``flow/check_floorplan.tcl``
      - Utilization, keep-out, pin sides, macro orientation, routing layers
      - A sample pin moved to the north edge, a utilization target of 40%
 
 The scan shift check compares chain lengths and the shifted data, not the order of flops in
-the stitching report. ``scripts/power.sh`` is meant for the flat final netlist. On the
-hierarchical netlist that synthesis writes (``make power`` without ``CHECK_NETLIST``) only
-top-level nets get activity, and it reports wrong figures without failing (37.69 mW sustained
-and a partial ratio of 95.7% on one synthesized netlist), so synthesized netlists
-were flattened with Yosys before their power was read. The SDC sets no clock-path transition limit, so the project has no
+the stitching report. ``scripts/power.sh`` reads only a flat netlist. On the hierarchical
+netlist that synthesis writes only top-level nets got activity, and it reported wrong figures
+without failing (37.69 mW sustained and a partial ratio of 95.7% on one synthesized netlist),
+so it now stops on a netlist with more than one module (run record r21), and synthesized
+netlists are flattened with Yosys before their power is read. The SDC sets no clock-path transition limit, so the project has no
 clock-slew script of its own. Sign-off holds every clock pin to 150 ps at the typical corner.

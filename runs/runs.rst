@@ -202,3 +202,12 @@ without macros, placed unless marked. Blank cells were not reached.
      - 0
      - 0 (router and KLayout deck)
      - 1.36 (sign-off)
+   * - r21 tree-stage trials of SRAM clock buffers and port-register alignment, buf_8 and alignment kept
+     - c1dfeda (r18's placement)
+     - tree
+     - +0.187
+     - 0.00
+     - +0.050
+     -
+     -
+     -
