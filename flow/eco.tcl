@@ -54,24 +54,30 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 # Sign-off limits clock-pin slew to 150 ps at the typical corner, and a pin at 156 ps there read 231 ps at the
 # slow corner in run r08. A clock buffer whose sinks see more than 200 ps at the slow corner is doubled in size,
 # again if once is not enough. The buf_1 cells inside delay chains keep their size.
-set larger [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
-set upsized 0
-for {set round 0} {$round < 2} {incr round} {
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![regexp {(^|/)delaybuf_} [$inst getName]]} continue
-    set master [[$inst getMaster] getName]
-    if {![dict exists $larger $master]} continue
-    set buffer_output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    set worst 0.0
-    foreach sink [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $sink slew_max])}]
-    }
-    if {$worst > 0.200} {
-      replace_cell [get_cells [$inst getName]] [dict get $larger $master]
-      incr upsized
+proc upsize_clock_buffers {limit} {
+  set block [ord::get_db_block]
+  set larger [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  set upsized 0
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] && ![regexp {(^|/)delaybuf_} [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {![dict exists $larger $master]} continue
+      set buffer_output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      set worst 0.0
+      foreach sink [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $sink slew_max])}]
+      }
+      if {$worst > $limit} {
+        replace_cell [get_cells [$inst getName]] [dict get $larger $master]
+        incr upsized
+      }
     }
   }
+  return $upsized
 }
+
+set upsized [upsize_clock_buffers 0.200]
 utl::info FLW 704 "ECO: $upsized clock buffers upsized for sink slew"
 
 # A net still slow behind buf_16 is wire-bound, so its sinks are split in two by location, each half behind its own
@@ -191,32 +197,65 @@ repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 check_placement -verbose
 
-# Changed nets
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [connections $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-utl::info FLW 702 "ECO: $changed nets to route again"
+# Changed nets, routed again with their antennas repaired
+proc route_changed_nets {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [connections $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  utl::info FLW 702 "ECO: $changed nets to route again"
 
-# Routing and antennas
-global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS_DIR)/6_eco_congestion.rpt
-set route_args [list -output_drc $::env(ECO_REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS_DIR)/6_eco_congestion.rpt
+  set route_args [list -output_drc $::env(ECO_REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(ECO_REPORTS_DIR)/6_eco_antennas.log
+  if {![design_is_routed]} {
+    error "ECO: unrouted nets remain"
+  }
 }
-check_antennas -report_file $::env(ECO_REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO: unrouted nets remain"
+
+proc extract_and_report {title report} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_RESULTS_DIR)/6_eco.spef
+  read_spef $::env(ECO_RESULTS_DIR)/6_eco.spef
+  report_state $title $report
 }
+
+route_changed_nets $before
+define_process_corner -ext_model_index 0 X
+extract_and_report "after ECO, extracted" $report
+
+# Clock-pin slew and hold on the routed result
+# The first repair sees the new and changed nets without their routes. In run r22 their routes then took
+# 0.17 ns of hold from the delay line's read_issued flops, which ended at -0.16 ns at sign-off, and the sinks
+# of one split clock net came out at 152 ps at the typical corner. Clock buffers are upsized once more on the
+# extraction of the routed result, from 180 ps at the slow corner, because it read those sinks about 10% faster
+# than sign-off's extraction. Hold is then repaired with 0.15 ns of margin, since this extraction read hold up to
+# 0.13 ns better than sign-off's in run r20, and the nets that change are routed again.
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
+}
+global_route -start_incremental
+set upsized [upsize_clock_buffers 0.180]
+utl::info FLW 715 "ECO: $upsized clock buffers upsized for sink slew on the routed result"
+repair_timing -hold -hold_margin 0.15 -verbose
+detailed_placement
+check_placement -verbose
+route_changed_nets $before
+extract_and_report "after the second hold repair, extracted" $report
 
 # Fill and result
 filler_placement $::env(FILL_CELLS)
@@ -226,9 +265,3 @@ write_db $output/6_1_fill.odb
 write_sdc -no_timestamp $output/6_1_fill.sdc
 file copy -force $output/6_1_fill.sdc $output/6_final.sdc
 
-# Timing on the new extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output/6_eco.spef
-read_spef $output/6_eco.spef
-report_state "after ECO, extracted" $report
