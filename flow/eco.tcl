@@ -226,10 +226,21 @@ proc route_changed_nets {before} {
   }
 }
 
+# The kit's extraction rules are nominal only. Sign-off scales their capacitance by 1.12 at the slow corner and
+# 0.88 at the fast corner through the SPEF's C_UNIT, so the ECO reads its own extraction the same way. In run r22
+# the nominal figures were 0.34 ns of setup too good against sign-off's.
 proc extract_and_report {title report} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_RESULTS_DIR)/6_eco.spef
-  read_spef $::env(ECO_RESULTS_DIR)/6_eco.spef
+  set nominal $::env(ECO_RESULTS_DIR)/6_eco.spef
+  write_spef $nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(ECO_RESULTS_DIR)/6_eco_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "ECO: no C_UNIT line to scale in $nominal"
+    }
+    read_spef -corner $corner $scaled
+  }
   report_state $title $report
 }
 
@@ -237,25 +248,24 @@ route_changed_nets $before
 define_process_corner -ext_model_index 0 X
 extract_and_report "after ECO, extracted" $report
 
-# Clock-pin slew and hold on the routed result
-# The first repair sees the new and changed nets without their routes. In run r22 their routes then took
-# 0.17 ns of hold from the delay line's read_issued flops, which ended at -0.16 ns at sign-off, and the sinks
-# of one split clock net came out at 152 ps at the typical corner. Clock buffers are upsized once more on the
-# extraction of the routed result, from 180 ps at the slow corner, because it read those sinks about 10% faster
-# than sign-off's extraction. Hold is then repaired with 0.15 ns of margin, since this extraction read hold up to
-# 0.13 ns better than sign-off's in run r20, and the nets that change are routed again.
+# Second repair on the routed result
+# The first repair sees the new and changed nets without their routes. In run r22 their routes then took 0.33 ns
+# of setup from u_direct, 0.17 ns of hold from the delay line's read_issued flops and left the sinks of one split
+# clock net at 152 ps at the typical corner, all at sign-off. Clock buffers, setup and hold are repaired once more
+# on the extraction of the routed result, and the nets that change are routed again.
 set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
 }
 global_route -start_incremental
-set upsized [upsize_clock_buffers 0.180]
+set upsized [upsize_clock_buffers 0.200]
 utl::info FLW 715 "ECO: $upsized clock buffers upsized for sink slew on the routed result"
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -setup -setup_margin 0.40 -verbose
+repair_timing -hold -hold_margin 0.10 -verbose
 detailed_placement
 check_placement -verbose
 route_changed_nets $before
-extract_and_report "after the second hold repair, extracted" $report
+extract_and_report "after the second repair, extracted" $report
 
 # Fill and result
 filler_placement $::env(FILL_CELLS)
