@@ -258,6 +258,14 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
 }
 global_route -start_incremental
+
+# After routing, the repair estimated changed nets from their global routes, which are incomplete for nets that
+# the first repair changed, and it stopped with RSZ-0074 on a trial of r22's block. New and changed nets are
+# estimated from placement instead, under the extraction of everything else.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_RESULTS_DIR)/6_eco_$corner.spef
+}
 set upsized [upsize_clock_buffers 0.200]
 utl::info FLW 715 "ECO: $upsized clock buffers upsized for sink slew on the routed result"
 repair_timing -setup -setup_margin 0.40 -verbose
