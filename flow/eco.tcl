@@ -53,7 +53,8 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 # Clock pin slew
 # Sign-off limits clock-pin slew to 150 ps at the typical corner, and a pin at 156 ps there read 231 ps at the
 # slow corner in run r08. A clock buffer whose sinks see more than 200 ps at the slow corner is doubled in size,
-# again if once is not enough. The buf_1 cells inside delay chains keep their size.
+# again if once is not enough. The buf_1 cells inside delay chains keep their size. SRAM clock pins are left out,
+# since they allow 0.595 ns, and in run r22 a buf_16 on each of four SRAM clock wires cost 0.1 mW in every workload.
 proc upsize_clock_buffers {limit} {
   set block [ord::get_db_block]
   set larger [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
@@ -66,6 +67,7 @@ proc upsize_clock_buffers {limit} {
       set buffer_output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
       set worst 0.0
       foreach sink [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $sink] ref_name]]} continue
         set worst [expr {max($worst, [get_property $sink slew_max])}]
       }
       if {$worst > $limit} {
