@@ -12,30 +12,7 @@ set block [ord::get_db_block]
 set output $::env(ECO_RESULTS_DIR)
 set report $::env(ECO_REPORTS_DIR)/6_eco.rpt
 file mkdir $output $::env(ECO_REPORTS_DIR)
-
-proc connections {net} {
-  set items {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend items [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-      [[$inst getMaster] getName] [$inst getOrient]]
-  }
-  return [lsort $items]
-}
-
-proc report_state {title report} {
-  set file [open $report a]
-  puts $file "== $title"
-  foreach {scene delay} {slow max slow min fast min} {
-    set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-    puts $file [format "worst %s %s slack %.3f ns at %s" $scene $delay [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]]]
-  }
-  close $file
-  report_tns -max >> $report
-  report_tns -min >> $report
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 file delete $report
 report_state "routed, extracted" $report
@@ -51,34 +28,6 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # Clock pin slew
-# Sign-off limits clock-pin slew to 150 ps at the typical corner, and a pin at 156 ps there read 231 ps at the
-# slow corner in run r08. A clock buffer whose sinks see more than 200 ps at the slow corner is doubled in size,
-# again if once is not enough. The buf_1 cells inside delay chains keep their size. SRAM clock pins are left out,
-# since they allow 0.595 ns, and in run r22 a buf_16 on each of four SRAM clock wires cost 0.1 mW in every workload.
-proc upsize_clock_buffers {limit} {
-  set block [ord::get_db_block]
-  set larger [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
-  set upsized 0
-  for {set round 0} {$round < 2} {incr round} {
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf_* [$inst getName]] && ![regexp {(^|/)delaybuf_} [$inst getName]]} continue
-      set master [[$inst getMaster] getName]
-      if {![dict exists $larger $master]} continue
-      set buffer_output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-      set worst 0.0
-      foreach sink [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"] {
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $sink] ref_name]]} continue
-        set worst [expr {max($worst, [get_property $sink slew_max])}]
-      }
-      if {$worst > $limit} {
-        replace_cell [get_cells [$inst getName]] [dict get $larger $master]
-        incr upsized
-      }
-    }
-  }
-  return $upsized
-}
-
 set upsized [upsize_clock_buffers 0.200]
 utl::info FLW 704 "ECO: $upsized clock buffers upsized for sink slew"
 
@@ -86,7 +35,7 @@ utl::info FLW 704 "ECO: $upsized clock buffers upsized for sink slew"
 # buf_8 at its centre.
 set slow_splits 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] && ![regexp {(^|/)delaybuf_} [$inst getName]]} continue
+  if {![regexp {(^|/)(clkbuf|delaybuf)_} [$inst getName]]} continue
   if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
   set output_net NULL
   foreach iterm [$inst getITerms] {
@@ -199,89 +148,13 @@ repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 check_placement -verbose
 
-# Changed nets, routed again with their antennas repaired
-proc route_changed_nets {before} {
-  set block [ord::get_db_block]
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [connections $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-  }
-  utl::info FLW 702 "ECO: $changed nets to route again"
-
-  global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS_DIR)/6_eco_congestion.rpt
-  set route_args [list -output_drc $::env(ECO_REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-  check_antennas -report_file $::env(ECO_REPORTS_DIR)/6_eco_antennas.log
-  if {![design_is_routed]} {
-    error "ECO: unrouted nets remain"
-  }
-}
-
-# The kit's extraction rules are nominal only. Sign-off scales their capacitance by 1.12 at the slow corner and
-# 0.88 at the fast corner through the SPEF's C_UNIT, so the ECO reads its own extraction the same way. In run r22
-# the nominal figures were 0.34 ns of setup too good against sign-off's.
-proc extract_and_report {title report} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal $::env(ECO_RESULTS_DIR)/6_eco.spef
-  write_spef $nominal
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(ECO_RESULTS_DIR)/6_eco_$corner.spef
-    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
-      error "ECO: no C_UNIT line to scale in $nominal"
-    }
-    read_spef -corner $corner $scaled
-  }
-  report_state $title $report
-}
-
 route_changed_nets $before
 define_process_corner -ext_model_index 0 X
 extract_and_report "after ECO, extracted" $report
 
-# Second repair on the routed result
-# The first repair sees the new and changed nets without their routes. In run r22 their routes then took 0.33 ns
-# of setup from u_direct, 0.17 ns of hold from the delay line's read_issued flops and left the sinks of one split
-# clock net at 152 ps at the typical corner, all at sign-off. Clock buffers, setup and hold are repaired once more
-# on the extraction of the routed result, and the nets that change are routed again.
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
-}
-global_route -start_incremental
-
-# After routing, the repair estimated changed nets from their global routes, which are incomplete for nets that
-# the first repair changed, and it stopped with RSZ-0074 on a trial of r22's block. New and changed nets are
-# estimated from placement instead, under the extraction of everything else.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_RESULTS_DIR)/6_eco_$corner.spef
-}
-set upsized [upsize_clock_buffers 0.200]
-utl::info FLW 715 "ECO: $upsized clock buffers upsized for sink slew on the routed result"
-repair_timing -setup -setup_margin 0.40 -verbose
-repair_timing -hold -hold_margin 0.10 -verbose
-detailed_placement
-check_placement -verbose
-route_changed_nets $before
-extract_and_report "after the second repair, extracted" $report
-
-# Fill and result
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $output/6_1_fill.odb
-write_sdc -no_timestamp $output/6_1_fill.sdc
-file copy -force $output/6_1_fill.sdc $output/6_final.sdc
-
+# First result
+# The second repair runs in a session of its own (flow/eco_routed.tcl). In the same session the resizer took the
+# changed nets from the global router's incremental state, which is incomplete for nets that this repair changed,
+# and stopped with RSZ-0074 on trials of r22's block.
+write_db $output/6_0_eco_first.odb
+write_sdc -no_timestamp $output/6_0_eco_first.sdc
