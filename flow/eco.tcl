@@ -152,9 +152,6 @@ route_changed_nets $before
 define_process_corner -ext_model_index 0 X
 extract_and_report "after ECO, extracted" $report
 
-# First result
-# The second repair runs in a session of its own (flow/eco_routed.tcl). In the same session the resizer took the
-# changed nets from the global router's incremental state, which is incomplete for nets that this repair changed,
-# and stopped with RSZ-0074 on trials of r22's block.
+# First result, which flow/eco_routed.tcl repairs once more
 write_db $output/6_0_eco_first.odb
 write_sdc -no_timestamp $output/6_0_eco_first.sdc

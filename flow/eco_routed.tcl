@@ -27,7 +27,10 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set upsized [upsize_clock_buffers 0.200]
 utl::info FLW 715 "ECO: $upsized clock buffers upsized for sink slew on the routed result"
-repair_timing -setup -setup_margin 0.40 -verbose
+# Setup is repaired by sizing and pin swaps alone. Buffering moves rebuild trees from the global routes of the
+# routed block, which are incomplete for nets that the first repair changed, and stopped with RSZ-0074 on trials
+# of r22's block, in this session as in the first.
+repair_timing -setup -setup_margin 0.40 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.10 -verbose
 detailed_placement
 check_placement -verbose
