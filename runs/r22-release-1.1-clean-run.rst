@@ -1,11 +1,12 @@
-r22 and r23 Clean runs of release 1.1 with the tree-stage fixes
-================================================================
+r22 to r27 Clean runs of release 1.1 with the tree-stage fixes
+===============================================================
 
 r22 is ``make signoff`` from a clean checkout of commit c1dfeda, with ``build/`` linked to an
 empty folder, the fixes of run record r21 in place and the four pending rows of the r20
 candidate still in ``signoff/pending``. Sign-off failed hold on two delay-line flops and
 clock-pin slew on three, both on nets that the ECO had changed, and it failed the electrical
-check only on the stale pending row. r23, a clean run of ff00825, was stopped in its ECO.
+check only on the stale pending row. Runs r23 to r27 were clean runs of the ECO fixes that
+followed, each stopped by the next fix before it reached the ECO.
 
 Tree stage and global route
 ---------------------------
@@ -91,13 +92,39 @@ routing uses the kit's nominal rules, while sign-off scales their capacitance by
 slow corner and 0.88 at the fast corner, so the ECO read setup 0.34 ns better than sign-off
 (+0.362 against +0.024 ns).
 
-r23 (commit ff00825) added a second hold and clock-slew repair on the ECO's nominal
-extraction, and was stopped in its ECO once the setup figures above were read. Commit 4cd6c77
-makes the second repair read the ECO's extraction scaled as sign-off scales it, upsize clock
-buffers, repair setup to 0.40 ns and hold to 0.10 ns, and route its changes again.
+The ECO now repairs in two sessions (``flow/eco.tcl`` and ``flow/eco_routed.tcl``). The
+second reads the first one's extraction with capacitance scaled as sign-off scales it, upsizes
+clock buffers, hierarchical names included, and repairs setup to 0.40 ns by sizing and pin
+swaps and hold to 0.10 ns, then routes its changes. The clock-slew upsizing leaves the SRAM
+clock pins out, since their limit is 0.595 ns and in r22 it had made four SRAM clock buffers
+buf_16, which cost 0.1 mW in every workload. The runs were:
+
+=====  =======  ==================================================================  =============
+Run    Commit   Change                                                              Stopped at
+=====  =======  ==================================================================  =============
+r23    ff00825  second hold and clock-slew repair on the nominal extraction         tree stage
+r24    4cd6c77  second repair on the scaled extraction, with setup                  tree stage
+r25    fe554bd  placement estimates under that extraction                           tree stage
+r26    f58539a  SRAM clock pins left out of the upsizing                            tree stage
+r27    87496ea  second repair in a session of its own, hierarchical clock buffers   tree stage
+=====  =======  ==================================================================  =============
+
+r23 was stopped when r22's setup figure showed that its second repair had to cover setup. The
+trials of r24's and r25's ECO on r22's block stopped with RSZ-0074, and so did the first trial
+of r27's, in the buffering moves of the setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_beamformer/_6158_/Y' and net 'u_beamformer/_1348_' at grid (255600, 241200): found route to 1 pins, expected 2
+
+The same trials showed that the scaled extraction reads r22's block exactly as sign-off did
+(setup +0.024 ns, hold -0.156 ns slow and -0.023 ns fast). With sizing and pin swaps alone the
+second repair took setup to +0.260 ns and hold to its margin with 32 buffers on r22's block,
+before its routing. Commit 857d380 carries that repair into run r28.
 
 Not checked
 -----------
 
-r22's views were not written. r23 produced no figures after the tree stage, which was the same
-as r22's.
+r23 to r27 produced no figures of their own, since their stages up to the ECO were r22's. The
+tree stage of each printed the same hold-buffer count as r22's (321), except r26, which was
+stopped inside it.
