@@ -14,15 +14,17 @@ release 1.0 (commit f9365c8), which gave SIGNOFF PASS with +0.419 ns of setup sl
 of recovery slack and +0.043 ns of hold slack over both modes and the slow and fast corners.
 Sign-off's antenna check is the one antenna reading of the block, and it passed.
 
-Release 1.1 is not signed off. Its candidate (commit 6d5e9f0, runs r18 and r20) keeps the
-outline, keep-out, ports, pin positions, pin layers and supply pins of release 1.0, but it
-fails sign-off's slack, clock and electrical checks in the delay line, so the views and
-figures of these notes remain those of release 1.0. Once 1.1 is signed off, a chip that used
-1.0 changes only the views it reads: the timing models and parasitics (the clock arrival at
-the registers moves from 5.06 ns towards 4.7 ns at the slow corner), the netlists and the
-GDS. The abstract that ``make views`` now writes also carries antenna areas (Hand-off
-views), which release 1.0's abstract of run r14 did not. It was written and read back on r14's
-layout (ABSTRACT PASS on 179 pins, 177 with antenna areas).
+Release 1.1 is not signed off, so the views and figures of these notes remain those of
+release 1.0. Its last complete run, r22 (commit c1dfeda), kept the outline, keep-out, ports,
+pin positions, pin layers and supply pins of release 1.0 (its pin table equalled the one below
+byte for byte, and its abstract equalled 1.0's apart from the antenna areas), but sign-off
+failed hold on two delay-line flops and clock-pin slew on three, and the later run r28 stopped
+in the post-route ECO. Once 1.1 is signed off, a chip that used 1.0 changes only the views it
+reads: the timing models and parasitics (in r22 the mean clock arrival at the registers was
+4.76 ns at the slow corner and 1.90 ns at the fast corner, against 5.06 ns and 2.03 ns), the
+netlists and the GDS. The abstract that ``make views`` now writes also carries antenna areas
+(Hand-off views), which release 1.0's abstract of run r14 did not. It was written and read
+back on r14's layout and on r22's (ABSTRACT PASS on 179 pins, 177 with antenna areas).
 
 Outline and keep-out
 --------------------

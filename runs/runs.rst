@@ -211,3 +211,30 @@ without macros, placed unless marked. Blank cells were not reached.
      -
      -
      -
+   * - r22 clean run with the SRAM clock buffers, port alignment in the tree and fixed pins; sign-off missed hold and clock-pin slew
+     - c1dfeda
+     - ECO, GDS, sign-off, project checks, views
+     - +0.024 (sign-off)
+     - 0.00
+     - -0.156 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 1.35 (sign-off)
+   * - r23 to r27 clean runs of the ECO fixes, each stopped by the next (run record r22)
+     - ff00825 to 87496ea
+     - tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r28 clean run with the two-session ECO, stopped by DRT-1010 in the second session
+     - 857d380
+     - ECO, first session
+     - +0.196 (ECO, scaled extraction)
+     -
+     - -0.222 (ECO, scaled extraction)
+     - 0
+     -
+     -
