@@ -87,17 +87,13 @@ ECO_REPORTS = $(BUILD)/reports/ihp-sg13g2/cre/eco
 
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
-# The second repair runs in a session of its own, on the first one's routed and extracted result.
-ECO_ENV = ECO_RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) ECO_REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
-	ECO_SLOW_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-	ECO_FAST_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_routed.tcl \
-	flow/eco_procs.tcl flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl \
+	flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/cre/eco $(BUILD)/objects/ihp-sg13g2/cre/eco
-	$(ECO_ENV) $(ORFS) NUM_CORES=$(LAYOUT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ECO_ENV) $(ORFS) NUM_CORES=$(LAYOUT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_routed.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_routed
+	ECO_RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) ECO_REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
+		ECO_SLOW_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+		ECO_FAST_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+		$(ORFS) NUM_CORES=$(LAYOUT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 final: $(ECO_RESULTS)/6_final.gds
 

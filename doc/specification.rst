@@ -507,7 +507,7 @@ stream up its own clock path to meet that. Clock pins must see at most 150 ps at
 corner, which on these wires is about 230 ps at the slow corner (run r08), so the ECO upsizes every
 clock buffer whose sinks see more than 200 ps there. Hold is repaired with 0.08 ns of margin
 on sign-off's own extraction, and once the changes are routed, the ECO repairs clock-pin slew,
-setup (to 0.40 ns) and hold (to 0.10 ns) again on its own extraction of the routed result,
+setup (to 0.40 ns, by sizing) and hold (to 0.10 ns) again on its own extraction of the routed result,
 read with the capacitance scaling that sign-off applies at each corner.
 
 Floorplan

@@ -152,6 +152,34 @@ route_changed_nets $before
 define_process_corner -ext_model_index 0 X
 extract_and_report "after ECO, extracted" $report
 
-# First result, which flow/eco_routed.tcl repairs once more
-write_db $output/6_0_eco_first.odb
-write_sdc -no_timestamp $output/6_0_eco_first.sdc
+# Second repair on the routed result
+# The first repair sees the new and changed nets without their routes. In run r22 their routes then took 0.33 ns
+# of setup from u_direct, 0.17 ns of hold from the delay line's read_issued flops and left the sinks of one split
+# clock net at 152 ps at the typical corner, all at sign-off. Clock buffers, setup and hold are repaired once more
+# on the extraction of the routed result, and the nets that change are routed again in this session, since a new
+# session's router refused the first routing's diagonal pin segments in run r28 (DRT-1010).
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
+}
+global_route -start_incremental
+set upsized [upsize_clock_buffers 0.200]
+utl::info FLW 715 "ECO: $upsized clock buffers upsized for sink slew on the routed result"
+
+# Setup is repaired by sizing and pin swaps alone. Buffering moves rebuild trees from the global routes of the
+# routed block, which are incomplete for nets that the first repair changed, and stopped with RSZ-0074 on trials
+# of r22's block.
+repair_timing -setup -setup_margin 0.40 -sequence "sizeup,swap" -verbose
+repair_timing -hold -hold_margin 0.10 -verbose
+detailed_placement
+check_placement -verbose
+route_changed_nets $before
+extract_and_report "after the second repair, extracted" $report
+
+# Fill and result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $output/6_1_fill.odb
+write_sdc -no_timestamp $output/6_1_fill.sdc
+file copy -force $output/6_1_fill.sdc $output/6_final.sdc

@@ -1,4 +1,4 @@
-# Procedures of both ECO sessions
+# ECO procedures
 
 proc connections {net} {
   set items {}

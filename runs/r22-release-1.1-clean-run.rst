@@ -92,8 +92,8 @@ routing uses the kit's nominal rules, while sign-off scales their capacitance by
 slow corner and 0.88 at the fast corner, so the ECO read setup 0.34 ns better than sign-off
 (+0.362 against +0.024 ns).
 
-The ECO now repairs in two sessions (``flow/eco.tcl`` and ``flow/eco_routed.tcl``). The
-second reads the first one's extraction with capacitance scaled as sign-off scales it, upsizes
+Commit 87496ea split the ECO into two sessions (``flow/eco.tcl`` and
+``flow/eco_routed.tcl``), which run r28 then put back into one. The second repair reads the first one's extraction with capacitance scaled as sign-off scales it, upsizes
 clock buffers, hierarchical names included, and repairs setup to 0.40 ns by sizing and pin
 swaps and hold to 0.10 ns, then routes its changes. The clock-slew upsizing leaves the SRAM
 clock pins out, since their limit is 0.595 ns and in r22 it had made four SRAM clock buffers

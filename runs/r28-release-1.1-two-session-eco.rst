@@ -53,17 +53,29 @@ diagonal segment. Read back from the database in a new session, such a segment i
 accepted. The trial of the second session on r22's final database (``6_final.odb`` after the
 finishing step) had routed without this error, so the trials did not show it.
 
-Next
-----
+Trial in one session
+--------------------
 
-The second repair must run where its wires can be routed: either in the first session, with
-setup repaired by sizing and pin swaps, which avoids RSZ-0074, or in a second session that
-reads a database whose diagonal pin segments were removed and routed again. A trial of the
-first form on r28's block was started as this record was written. A trial that gave the first
-session's hold repair a setup margin of 0.35 ns, on r22's block, inserted the same 185 buffers
-and read the same figures, so that margin alone does not move setup.
+The second repair was then appended to the first session, with setup repaired by sizing and
+pin swaps, and run on a copy of r28's routed block (8 threads). It upsized the same two clock
+buffers, repaired setup to +0.255 ns and hold with 69 buffers, routed 837 nets to 0
+violations in the same session, and read on its scaled extraction:
+
+.. code-block:: text
+
+   == after the second repair, extracted
+   worst slow max slack 0.206 ns at u_beamformer/element_sum[31]$_DFF_PN0_/D
+   worst slow min slack 0.159 ns at u_delay_line/fetch_valid$_DFF_PN0_/D
+   worst fast min slack 0.079 ns at u_regs/active_rhcp_lags[4]$_DFF_PN0_/D
+
+That ECO is the one now committed (``flow/eco.tcl``, one session). Setup stays under the
+0.30 ns aim, because ``element_sum[31]`` is launched from ``u_regs/active_rhcp_on`` late on
+the ungated registers' branch and sizing alone cannot buy more. A trial that gave the first
+repair's hold step a setup margin of 0.35 ns inserted the same 185 buffers and read the same
+figures, so that margin alone does not move setup.
 
 Not checked
 -----------
 
-No sign-off, project check or view ran on r28.
+No sign-off, project check or view ran on r28 or on the trial. The trial's figures come from
+the ECO's own extraction, scaled as sign-off scales it, which matched sign-off exactly on r22.
