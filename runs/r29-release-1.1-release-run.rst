@@ -1,0 +1,134 @@
+r29 Release run of release 1.1 with the one-session ECO
+=======================================================
+
+``make signoff`` from a clean checkout of commit e69edfe, cloned beside the locked limits so
+that sign-off's lock check runs, with ``build/`` linked to an empty folder and the Makefile's
+eight layout threads. Commit e69edfe is badce49 (the one-session ECO) with ``signoff/pending``
+emptied and the README's status changed; no build input differs from badce49.
+
+Readings were taken from the run's databases while it ran; none was patched into its folder.
+
+Tree stage
+----------
+
+The placed database (``3_place.odb``) and the tree-stage database (``4_cts.odb``) came out
+byte for byte equal to r22's and r28's (md5). The tree stage's log matches r22's line for line
+but for the checkout's path:
+
+.. code-block:: text
+
+   [INFO CTS-0036]  inserted 477 delay buffers
+   Delay chain buffers resized to buf_1: 344
+   [INFO FLW-0713] u_input.valid_q$_DFF_PN0_ CLK moved behind a buffer on clknet_1_0_2_clk_regs
+   [INFO FLW-0714] 1 clock pins of port registers and their gates moved towards the mean arrival of 5.124 ns
+   [INFO FLW-0706] SRAM clock target 3.880 ns, 1.500 ns before the mean of 10009 registers
+   [INFO FLW-0707] SRAM clocks on buffers of their own: 6, chain buffers removed: 18
+     u_delay_line/g_bank\[0\].u_sram/u_macro A_CLK 3.819 ns
+     u_delay_line/g_bank\[1\].u_sram/u_macro A_CLK 3.699 ns
+     u_delay_line/g_bank\[2\].u_sram/u_macro A_CLK 3.819 ns
+     u_delay_line/g_bank\[3\].u_sram/u_macro A_CLK 3.699 ns
+     u_dump/u_sram\[0\].u_bank/u_macro A_CLK 3.836 ns
+     u_dump/u_sram\[1\].u_bank/u_macro A_CLK 3.776 ns
+   [INFO FLW-0703] Clock nets over fanout 8: 2 buffers added
+   [INFO FLW-0712] Clock pin drivers: 7 moved clock pins on drivers of their own
+   [INFO RSZ-0032] Inserted 321 hold buffers.
+
+The clock-driver stop passed: none of the six SRAM clock pins or the seven moved clock pins
+hangs on a buf_1 or a delay-chain cell. The SRAM clock taps lie 0.044 to 0.181 ns ahead of
+their 3.880 ns target, as in r22.
+
+Setup margin: the launch clock of ``u_regs/active_rhcp_on`` (analysis)
+--------------------------------------------------------------------
+
+This section is analysis for the next change; nothing in it changed this run. The figures come
+from ``scripts/launch_skew.tcl`` (slow corner, one corner loaded, the flow platform's Liberty
+as sign-off reads it), run on copies of the databases in a build folder of their own at four
+threads. On r22's ECO result with sign-off's slow extraction it gave sign-off's setup slack to
+the picosecond (+0.024 ns at ``u_direct/power_low``), which is how the script was checked.
+
+Where the register sits. ``u_regs/active_rhcp_on`` is not on the ungated registers' branch,
+as the records of r22 and r28 said: it is one of the 39 registers behind the settings gate
+``u_regs/u_active_gate``. Its clock runs from the root through a chain of 21 delay buffers
+(``delaybuf_418`` to ``delaybuf_438``, the first 20 resized to buf_1), two chains of two more,
+a leaf buffer and one more delay buffer into the gate, and two buffer levels below it: 25
+delay buffers in all, 2.5 ns of the 5.3 ns (r22's sign-off database, whose tree is r29's). The
+capturing registers ``u_beamformer/element_sum[*]`` sit behind the replica gate and, below it,
+the beamformer's product gate, after a chain of 11 delay buffers and one more.
+
+Arrival against the mean of all clk registers (slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (database, parasitics)
+     - Mean
+     - ``active_rhcp_on``
+     - ``element_sum[31]``
+     - Launch minus capture
+   * - After the tree builder, legalized (replay of r29's placement, placement estimates)
+     - 5.555 ns
+     - +0.637
+     - -0.343
+     - 0.980
+   * - After the delay chains went to buf_1 (same replay)
+     - 5.380 ns
+     - +0.227
+     - -0.513
+     - 0.740
+   * - Tree stage, r29 ``4_cts.odb`` (placement estimates)
+     - 5.387 ns
+     - +0.247
+     - -0.522
+     - 0.769
+   * - Routed and ECO'd, one-session ECO on r28's block (its scaled extraction)
+     - 4.993 ns
+     - +0.345
+     - -0.484
+     - 0.829
+   * - Release 1.0, r14 sign-off
+     - 5.309 ns
+     - +0.088
+     - +0.163
+     - -0.076
+
+Why the tree builds it late. The skew is there as soon as the tree builder has run: replaying
+the builder on r29's placement with the flow's settings (``clock_tree_synthesis`` with the
+same arguments, legalization, placement estimates) put the module means of the clk registers
+between -0.332 ns (``u_fir``) and +0.470 ns (``u_regs``), with ``u_beamformer`` at -0.283 ns.
+The builder balances gated branches by its own estimate of each branch's insertion delay, and
+on this netlist that estimate leaves the settings gate's branch about 1 ns later than the
+beamformer's product branch. The flow's later steps do not remove it: the buf_1 resizing of the
+chains takes 0.24 ns off, routing and the ECO give 0.06 back. In 1.0 the same two registers
+were clocked within 0.08 ns of each other, with capture the later, so the path had +0.588 ns and
+did not limit.
+
+Which other paths from ``u_regs`` lose the same way. At the tree stage 52 endpoints under
+0.8 ns start in ``u_regs``: the beamformer sums from ``active_rhcp_on`` (skew +0.76 to
++0.78 ns), the direct path's products from ``agc_enable[0]`` (+0.69 ns) and the RHCP path's
+from ``agc_enable[2]`` (+0.37 ns), and clock-gate enables (``armed`` to ``u_lhcp_gate``, +0.103
+ns), whose skew of 3 to 4 ns is that of any gate enable high in the tree. After routing and the
+ECO only the beamformer sums are left under 0.8 ns: 22 endpoints, all from
+``active_rhcp_on``, from +0.206 ns. The six ungated registers of ``u_regs`` are +0.57 ns late
+on average, and the 484 gated ones +0.13 ns.
+
+What a change at the cause would be worth. With the ``u_regs`` registers clocked at the mean
+arrival and everything else unchanged, the worst setup slack of the ECO'd block would be that
+of the next path, +0.478 ns (``u_bridge/host_address[8]`` to ``g_domain[1].count[1]``), so the
+aim of +0.30 ns would be met with 0.18 ns to spare; the beamformer sums themselves would read
++0.551 ns. Two changes would do it:
+
+- In the tree: move the clock pin of ``u_regs/u_active_gate`` up its own branch to the net
+  whose arrival is nearest the gate's target, as ``flow/port_clocks.tcl`` already does for the
+  port registers, before the tree stage's hold repair. The 39 registers behind the gate then
+  launch about 0.34 ns earlier at the slow corner (an estimate of about 0.14 ns at the fast
+  corner, scaled by the mean latencies). Their worst hold slack at the fast corner is +0.156 ns
+  (to ``u_regs/ended_rhcp_lags[3]``, on the same ECO'd block), so a few hold buffers at most
+  would follow.
+- In the RTL: a register stage for the operand-isolation flag in the beamformer, clocked on the
+  beamformer's branch. The flag is then set one clock cycle later than now, so the flag's
+  definition (set for every sample that a path takes, a boundary sample included) must be kept
+  by setting it a cycle earlier, and the testbench must check the one-cycle-later flag against
+  the sample stream at a commit and at a boundary.
+
+The first touches only the flow and keeps the RTL and its verification as they are; it is the
+one to try first.
