@@ -37,6 +37,57 @@ The clock-driver stop passed: none of the six SRAM clock pins or the seven moved
 hangs on a buf_1 or a delay-chain cell. The SRAM clock taps lie 0.044 to 0.181 ns ahead of
 their 3.880 ns target, as in r22.
 
+Global route and routed block
+-----------------------------
+
+The global-route step's log equals r22's line for line but for its run time (44 s in r22,
+50 s here): 262 buffers and 31 hold buffers inserted, setup left at the same misses
+(RSZ-0062), 54 and 1 diodes. Its database differs from r22's and from r28's (md5), as r22's
+and r28's differed from each other, although the routed database that follows it came out the
+same in all three: the stage database carries something that does not repeat, which no later
+step reads. Detailed routing ended with 0 violations in 22 min 24 s.
+
+The routed database (``5_route.odb``) and the final database of the routed block
+(``6_final.odb``) are byte for byte r22's and r28's (md5 ``ff2cf9fe...`` and ``b2ac7d33...``),
+so the ECO starts from the block that the one-session trial of run record r28 used.
+
+ECO
+---
+
+The ECO (``flow/eco.tcl``, one session) read exactly the figures of the trial on r28's block
+(run record r28), and its database (``eco/6_1_fill.odb``) equals the trial's byte for byte
+(md5 ``a68fc2d9...``):
+
+.. code-block:: text
+
+   [INFO FLW-0704] ECO: 23 clock buffers upsized for sink slew
+   [INFO FLW-0708] ECO: 4 buffers added behind slow clock nets
+   [INFO FLW-0712] Clock pin drivers: 6 moved clock pins on drivers of their own
+   [INFO FLW-0705] ECO: 21 drivers over 1.5 ns buffered
+   [INFO RSZ-0032] Inserted 185 hold buffers.
+   [INFO FLW-0702] ECO: 1112 nets to route again
+   [INFO FLW-0715] ECO: 2 clock buffers upsized for sink slew on the routed result
+   [INFO RSZ-0032] Inserted 69 hold buffers.
+   [INFO FLW-0702] ECO: 837 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+
+   == routed, extracted
+   worst slow max slack -2.457 ns at u_delay_line/g_bank[0].u_sram/u_macro/A_MEN
+   worst slow min slack -0.194 ns at u_nco/rotated_q[6]$_DFF_PN0_/D
+   worst fast min slack -0.061 ns at u_nco/rotated_q[6]$_DFF_PN0_/D
+   == after ECO, extracted
+   worst slow max slack 0.196 ns at u_beamformer/element_sum[31]$_DFF_PN0_/D
+   worst slow min slack -0.222 ns at u_delay_line/read_issued[1]$_DFF_PN0_/D
+   worst fast min slack -0.063 ns at u_delay_line/read_issued[0]$_DFF_PN0_/D
+   == after the second repair, extracted
+   worst slow max slack 0.206 ns at u_beamformer/element_sum[31]$_DFF_PN0_/D
+   worst slow min slack 0.159 ns at u_delay_line/fetch_valid$_DFF_PN0_/D
+   worst fast min slack 0.079 ns at u_regs/active_rhcp_lags[4]$_DFF_PN0_/D
+
+Both repairs match the trial: +0.196 ns and -0.222 / -0.063 ns after the first, +0.206 ns and
++0.159 / +0.079 ns after the second. The antenna check after the ECO's routing found no
+violation.
+
 Setup margin: the launch clock of ``u_regs/active_rhcp_on`` (analysis)
 --------------------------------------------------------------------
 
@@ -80,7 +131,7 @@ Arrival against the mean of all clk registers (slow corner):
      - +0.247
      - -0.522
      - 0.769
-   * - Routed and ECO'd, one-session ECO on r28's block (its scaled extraction)
+   * - After the ECO, r29 ``eco/6_1_fill.odb`` (the ECO's scaled extraction)
      - 4.993 ns
      - +0.345
      - -0.484
