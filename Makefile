@@ -88,7 +88,7 @@ ECO_REPORTS = $(BUILD)/reports/ihp-sg13g2/cre/eco
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl \
-	flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl
+	flow/eco_extract.tcl flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/cre/eco $(BUILD)/objects/ihp-sg13g2/cre/eco
 	ECO_RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) ECO_REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
 		ECO_SLOW_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \

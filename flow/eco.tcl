@@ -149,7 +149,6 @@ detailed_placement
 check_placement -verbose
 
 route_changed_nets $before
-define_process_corner -ext_model_index 0 X
 extract_and_report "after ECO, extracted" $report
 
 # Second repair on the routed result

@@ -85,10 +85,25 @@ proc route_changed_nets {before} {
 # The kit's extraction rules are nominal only. Sign-off scales their capacitance by 1.12 at the slow corner and
 # 0.88 at the fast corner through the SPEF's C_UNIT, so the ECO reads its own extraction the same way. In run r22
 # the nominal figures were 0.34 ns of setup too good against sign-off's.
+# The extraction runs in a session of its own on a copy of the database (eco_extract.tcl), because extraction in
+# this session drops the detailed router's patches from every wire, and run r29 wrote its layout without them.
+set ::eco_flow_dir [file dirname [file normalize [info script]]]
 proc extract_and_report {title report} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy $::env(ECO_RESULTS_DIR)/6_eco_extract.odb
   set nominal $::env(ECO_RESULTS_DIR)/6_eco.spef
-  write_spef $nominal
+  set log $::env(ECO_REPORTS_DIR)/6_eco_extract.log
+  write_db $copy
+  set ::env(ECO_EXTRACT_DATABASE) $copy
+  set ::env(ECO_EXTRACT_SPEF) $nominal
+  file delete $nominal
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      [file join $::eco_flow_dir eco_extract.tcl] > $log 2>@1} message]} {
+    error "ECO: extraction failed ($message), see $log"
+  }
+  if {![file readable $nominal]} {
+    error "ECO: extraction wrote no $nominal, see $log"
+  }
+  file delete $copy
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set scaled $::env(ECO_RESULTS_DIR)/6_eco_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
