@@ -1,5 +1,5 @@
-r29 Release run of release 1.1 with the one-session ECO
-=======================================================
+r29 Release run of release 1.1 with the one-session ECO, stopped at sign-off's routing check
+===========================================================================================
 
 ``make signoff`` from a clean checkout of commit e69edfe, cloned beside the locked limits so
 that sign-off's lock check runs, with ``build/`` linked to an empty folder and the Makefile's
@@ -7,6 +7,9 @@ eight layout threads. Commit e69edfe is badce49 (the one-session ECO) with ``sig
 emptied and the README's status changed; no build input differs from badce49.
 
 Readings were taken from the run's databases while it ran; none was patched into its folder.
+Sign-off failed its routing check, because the ECO's own extraction had dropped the router's
+patches from every wire, and the run was stopped; the fix is in commit 66b82e8, whose release
+run is r30.
 
 Tree stage
 ----------
@@ -88,6 +91,70 @@ Both repairs match the trial: +0.196 ns and -0.222 / -0.063 ns after the first, 
 +0.159 / +0.079 ns after the second. The antenna check after the ECO's routing found no
 violation.
 
+Sign-off, and the fault that stopped the run
+--------------------------------------------
+
+Sign-off (``signoff run signoff/cre.toml --record``, inside ``make signoff``) passed every
+item that it reached but routing. The run was stopped during sign-off's DRC, before
+the summary, the project checks and the views:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          11 of 11 items passed
+   ...
+   FAIL  routing      5 of 9 items passed, 497 s
+         fail rules/Metal_Spacing/Metal2: 10 in .../routing/violations.txt: u_correlator/g_channel[1].g_lag[20].u_lag/_0360_ at 1235.517 931.793 um, ...
+         fail rules/Min_Area/Metal2: 16899 in .../routing/violations.txt: _000_ at 279.360 443.100 um, ...
+         fail rules/Min_Area/Metal3: 1709 in .../routing/violations.txt: ...
+         fail rules/Min_Area/Metal4: 506 in .../routing/violations.txt: ...
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The items that passed before the stop, with the worst slack of each mode and corner as
+sign-off's timing data (``sta.tsv`` of each mode and corner) gives it:
+
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+Mode        Setup slow   Setup typ.   Setup fast   Hold slow    Hold typ.    Hold fast
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+``func``    +0.206       +3.403       +3.882       +0.141       +0.132       +0.079
+``shift``   +0.478       +3.754       +5.546       +0.141       +0.132       +0.079
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+
+The ``func`` setup path at the slow corner is ``u_regs/active_rhcp_on`` to
+``u_beamformer/element_sum[31]``, as in the ECO. The worst register clock-pin slew in the same
+data is 133.8 ps at the typical corner (``u_delay_line/input_index[6]``, limit 150), and the
+SRAM clock edge 0.328 ns slow, 0.236 ns typical and 0.188 ns fast (``g_bank[3]``; limits 0.595,
+0.476 and 0.38), slower than r22's 0.235 / 0.184 / 0.150 ns because the ECO no longer upsizes
+the SRAM clock buffers (commit f58539a). Sign-off wrote no summary, so the port-register figures
+of the clocks item were not read.
+
+Cause. The one-session ECO extracts its routed result in its own session
+(``extract_and_report``) before the second repair and again after it, and writes the database
+after both. OpenRCX's extraction drops the detailed router's patches from every wire it reads.
+A count of the patch shapes (``dbWireDecoder`` rectangles) on copies of the databases:
+
+=====================================================  ==============  ===============
+Database                                               Nets patched    Patches
+=====================================================  ==============  ===============
+r29 routed block (``base/6_final.odb``)                56,880          136,020
+r29 ECO result (``eco/6_final.odb``)                   0               0
+r22 ECO result, which wrote before it extracted        57,005          136,208
+=====================================================  ==============  ===============
+
+The trial on r28's block in run record r28 ran the same ECO but no sign-off, so the fault was
+first seen here. The ten Metal2 spacing misses lie in two correlator lags and were routed
+against the same patch-less wires.
+
+Fix. The ECO extracts in a session of its own: ``extract_and_report`` writes a copy of the
+database, runs ``flow/eco_extract.tcl`` in a new OpenROAD process on it (extraction and SPEF,
+17 s on r29's ECO result), and reads the SPEF back, scaled as before. The ECO's own session
+keeps the router's wires as they are. The same extraction script on r29's ECO database wrote
+the SPEF of the in-session extraction again, apart from its date and the name map's filler
+cells.
+
 Setup margin: the launch clock of ``u_regs/active_rhcp_on`` (analysis)
 --------------------------------------------------------------------
 
@@ -131,7 +198,7 @@ Arrival against the mean of all clk registers (slow corner):
      - +0.247
      - -0.522
      - 0.769
-   * - After the ECO, r29 ``eco/6_1_fill.odb`` (the ECO's scaled extraction)
+   * - Final layout, r29 ``eco/6_final.odb`` (sign-off's slow extraction)
      - 4.993 ns
      - +0.345
      - -0.484
@@ -163,7 +230,8 @@ ECO only the beamformer sums are left under 0.8 ns: 22 endpoints, all from
 on average, and the 484 gated ones +0.13 ns.
 
 What a change at the cause would be worth. With the ``u_regs`` registers clocked at the mean
-arrival and everything else unchanged, the worst setup slack of the ECO'd block would be that
+arrival and everything else unchanged, the worst setup slack of r29's final layout, on sign-off's
+slow extraction, would be that
 of the next path, +0.478 ns (``u_bridge/host_address[8]`` to ``g_domain[1].count[1]``), so the
 aim of +0.30 ns would be met with 0.18 ns to spare; the beamformer sums themselves would read
 +0.551 ns. Two changes would do it:
@@ -173,8 +241,8 @@ aim of +0.30 ns would be met with 0.18 ns to spare; the beamformer sums themselv
   port registers, before the tree stage's hold repair. The 39 registers behind the gate then
   launch about 0.34 ns earlier at the slow corner (an estimate of about 0.14 ns at the fast
   corner, scaled by the mean latencies). Their worst hold slack at the fast corner is +0.156 ns
-  (to ``u_regs/ended_rhcp_lags[3]``, on the same ECO'd block), so a few hold buffers at most
-  would follow.
+  (to ``u_regs/ended_rhcp_lags[3]``, on the ECO's fast extraction of the same database, read
+  by a query of its own, not by a committed script), so a few hold buffers at most would follow.
 - In the RTL: a register stage for the operand-isolation flag in the beamformer, clocked on the
   beamformer's branch. The flag is then set one clock cycle later than now, so the flag's
   definition (set for every sample that a path takes, a boundary sample included) must be kept

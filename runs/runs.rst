@@ -238,3 +238,12 @@ without macros, placed unless marked. Blank cells were not reached.
      - 0
      -
      -
+   * - r29 release run of the one-session ECO, stopped after sign-off failed routing (the ECO's extraction dropped the router's patches)
+     - e69edfe
+     - ECO, GDS, sign-off up to DRC
+     - +0.206 (sign-off)
+     -
+     - +0.079 (sign-off)
+     - 0
+     - 19,124 (sign-off's routing check)
+     -
