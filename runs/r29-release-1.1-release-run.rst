@@ -155,6 +155,22 @@ keeps the router's wires as they are. The same extraction script on r29's ECO da
 the SPEF of the in-session extraction again, apart from its date and the name map's filler
 cells.
 
+Trial of the fix. Before its own run, commit 66b82e8's ECO ran on a copy of r29's routed block
+(``base/6_final.odb`` and the ECO's inputs copied into a build folder of its own, the ECO, the
+flow's final report and GDS at eight threads). It read the three ECO figures above to the
+picosecond, and its result keeps the router's patches (136,111 on 57,077 nets). Sign-off on
+that result, run item by item with an output folder of its own:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 273 s
+   PASS  electrical   19 of 19 items passed, 145 s
+   PASS  slack        39 of 39 items passed, 145 s
+   PASS  clocks       16 of 16 items passed, 251 s
+   figures: period_ns=8.695 setup_slack_ns=0.20631 hold_slack_ns=0.078718
+
+Run r30 is ``make signoff`` of commit 66b82e8 from a clean checkout.
+
 Setup margin: the launch clock of ``u_regs/active_rhcp_on`` (analysis)
 --------------------------------------------------------------------
 
