@@ -508,7 +508,10 @@ corner, which on these wires is about 230 ps at the slow corner (run r08), so th
 clock buffer whose sinks see more than 200 ps there. Hold is repaired with 0.08 ns of margin
 on sign-off's own extraction, and once the changes are routed, the ECO repairs clock-pin slew,
 setup (to 0.40 ns, by sizing) and hold (to 0.10 ns) again on its own extraction of the routed result,
-read with the capacitance scaling that sign-off applies at each corner.
+read with the capacitance scaling that sign-off applies at each corner. That extraction runs in
+an OpenROAD session of its own on a written copy of the database, since extraction in the ECO's
+session drops the detailed router's patches from every wire, and a layout written after it
+misses the minimum-area rules on Metal2 to Metal4 (run record r29).
 
 Floorplan
 ---------
