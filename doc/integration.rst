@@ -9,22 +9,36 @@ its south edge. It runs on two asynchronous clocks, ``clk`` at 115 MHz and ``pcl
 The north-east corner of the outline is a keep-out for the chip's process and temperature
 monitor.
 
-The views and figures below come from run r14, ``make signoff`` from a clean checkout of
-release 1.0 (commit f9365c8), which gave SIGNOFF PASS with +0.419 ns of setup slack, +0.349 ns
-of recovery slack and +0.043 ns of hold slack over both modes and the slow and fast corners.
-Sign-off's antenna check is the one antenna reading of the block, and it passed.
+The views and figures below are those of release 1.1 (commit 66b82e8), from run r30, ``make
+signoff`` from a clean checkout of that commit, which gave SIGNOFF PASS with +0.206 ns of
+setup slack and +0.079 ns of hold slack over both modes and the slow, typical and fast corners.
+A figure that names run r14 is release 1.0's (commit f9365c8). Sign-off's antenna check is the
+one antenna reading of the block, and it passed.
 
-Release 1.1 is not signed off, so the views and figures of these notes remain those of
-release 1.0. Its last complete run, r22 (commit c1dfeda), kept the outline, keep-out, ports,
-pin positions, pin layers and supply pins of release 1.0 (its pin table equalled the one below
-byte for byte, and its abstract equalled 1.0's apart from the antenna areas), but sign-off
-failed hold on two delay-line flops and clock-pin slew on three, and the later run r28 stopped
-in the post-route ECO. Once 1.1 is signed off, a chip that used 1.0 changes only the views it
-reads: the timing models and parasitics (in r22 the mean clock arrival at the registers was
-4.76 ns at the slow corner and 1.90 ns at the fast corner, against 5.06 ns and 2.03 ns), the
-netlists and the GDS. The abstract that ``make views`` now writes also carries antenna areas
-(Hand-off views), which release 1.0's abstract of run r14 did not. It was written and read
-back on r14's layout and on r22's (ABSTRACT PASS on 179 pins, 177 with antenna areas).
+Moving from release 1.0 to 1.1
+------------------------------
+
+Release 1.1 keeps the outline, keep-out, ports, pin positions, pin layers and supply pins of
+release 1.0: the final layout's pins equal the pin table below (``make pin-check``, PASS on
+177 pins in r30), and the abstract equals 1.0's apart from the antenna areas that it now
+carries. A chip that used 1.0 changes only the views that it reads:
+
+* Timing models and parasitics. The mean clock arrival at the registers is 4.755 ns after the
+  ``clk`` pin at the slow corner and 1.896 ns at the fast corner (5.06 and 2.03 ns in 1.0), and
+  0.846 and 0.347 ns after the ``pclk`` pin (0.95 ns slow in 1.0). The port budgets count from
+  these means, so the constraints of the ports are unchanged, but a chip tree balanced to 1.0's
+  insertion delay must be balanced again to 1.1's.
+* Netlists, GDS and abstract. The abstract carries gate and diffusion antenna areas on 177
+  pins, which 1.0's did not.
+* Margins. Hold at the block's own registers passes by +0.141 ns (slow), +0.132 ns (typical)
+  and +0.079 ns (fast) against 1.0's +0.068, +0.094 and +0.043 ns. Setup at the slow corner
+  passes by +0.206 ns against 1.0's +0.419 ns, a regression: a chip that counted on 1.0's setup
+  margin for supply droop beyond the corner's 1.08 V, or for a clock faster than 115 MHz, has
+  0.213 ns less inside the block. The limiting paths are internal (``u_regs`` to the
+  beamformer), so no port budget changes.
+* Power. Full load takes 34.50 mW of standard-cell power against 34.96 mW, idle 4.38 mW
+  against 4.43 mW and partial load 16.72 mW against 17.09 mW; the idle share rose from
+  12.67% to 12.71% because full load fell more than idle.
 
 Outline and keep-out
 --------------------
@@ -97,7 +111,7 @@ kit's TM2.bR). The chip's own grid may pass over the keep-out, but the block giv
 nothing to connect to there.
 
 The 3% limit on static IR drop per rail covers the chip's grid and the block's together,
-because their drops add. Sign-off measured 0.068% on VSS and 0.062% on VDD in run r14, with
+because their drops add. Sign-off measured 0.053% on VSS and 0.053% on VDD in run r30 (0.068% and 0.062% in r14), with
 the TopMetal1 straps as ideal supplies, and the chip's grid down to those straps can take the
 rest.
 
@@ -124,7 +138,8 @@ derates are 0.95 early and 1.05 late on both cell and net delays. Every input wa
 an ``sg13g2_buf_4`` and every output loaded with 20 fF.
 
 The clock reaches the block's registers through its own tree. At the slow corner the mean
-arrival is 5.06 ns after the ``clk`` pin and 0.95 ns after the ``pclk`` pin (run r14). The
+arrival is 4.755 ns after the ``clk`` pin and 0.846 ns after the ``pclk`` pin, and at the fast
+corner 1.896 ns and 0.347 ns (run r30; 5.06 ns and 0.95 ns at the slow corner in run r14). The
 port budgets below count from these mean arrivals, so the chip should balance its tree to
 the block's clock pins with these insertion delays. The Liberty models carry the exact
 timing from each pin.
@@ -264,16 +279,16 @@ The figures are standard-cell power at the typical corner (1.20 V, 25 C), from g
 runs of the final netlist with sign-off's extraction, ``clk`` at 115 MHz. The SRAMs are given
 apart and are left out of the shares. Each workload is a run of the testbench (``sustained``,
 ``idle`` and ``partial`` in Verification, section Runs), and the figures are those of run
-r14.
+r30, with release 1.0's (run r14) in brackets.
 
 ===============  ===========================================  ==========================  ===========================  ==============================
 Workload         Activity                                     Standard cells (mW)         SRAMs (mW)                   Share of full load
 ===============  ===========================================  ==========================  ===========================  ==============================
-Full load        Both channels with every lag, one sample     34.96                       0.108                        100%
+Full load        Both channels with every lag, one sample     34.50 (34.96)              0.108 (0.108)             100%
                  every two cycles
-Idle             Stream arriving, replica path and both       4.43                        0.002                        12.7%
+Idle             Stream arriving, replica path and both       4.38 (4.43)               0.002 (0.002)             12.71% (12.67%)
                  channels off                                                                                          (at most 15%)
-Partial          LHCP alone with 12 lags                      17.09                       0.101                        48.9%
+Partial          LHCP alone with 12 lags                      16.72 (17.09)           0.101 (0.101)             48.4% (48.9%)
                                                                                                                        (at most 50%)
 ===============  ===========================================  ==========================  ===========================  ==============================
 
@@ -328,11 +343,14 @@ the mean arrival, with no procedure of the sign-off installation left in them.
 Known limits and open items
 ---------------------------
 
-* The partial share has 1.1 points of margin (48.9% against 50% in run r14), after the
-  clock-gating change made after the RTL freeze (Bantry-CRE specification, section Clock
-  gating).
-* Hold passes by 0.043 ns at the fast corner and 0.068 ns at the slow one (r14). The block's
-  clock insertion delay is about 5.1 ns at the slow corner and 2.0 ns at the fast one, so a
+* The partial share has 1.6 points of margin (48.4% against 50% in run
+  r30), after the clock-gating change made after the RTL freeze (Bantry-CRE specification,
+  section Clock gating).
+* Setup passes by 0.206 ns at the slow corner (r30), less than release 1.0's 0.419 ns, on the
+  paths from ``u_regs/active_rhcp_on`` to the beamformer's sums, whose clocks lie 0.83 ns
+  apart (run record r29).
+* Hold passes by 0.079 ns at the fast corner and 0.141 ns at the slow one (r30). The block's
+  clock insertion delay is about 4.8 ns at the slow corner and 1.9 ns at the fast one, so a
   chip that times the block from its Liberty models must balance its own tree to it.
 * No capture mode has its own constraints. Capture paths are the functional paths, timed in
   ``func`` at 115 MHz, and the reset bypass is timed in ``shift`` at 25 MHz, but a capture

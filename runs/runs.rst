@@ -2,7 +2,7 @@ Runs
 ====
 
 Bantry-CRE was built in a series of runs, from the first trial synthesis to the sign-off of
-release 1.0 from a clean checkout and the candidate of release 1.1, and each row here is a run
+releases 1.0 and 1.1 from clean checkouts, and each row here is a run
 that decided something. Each
 has a run record of its own, except r02, whose figures are only those in the row. Timing is
 at the slow corner in ``func`` with 5% OCV and 3% uncertainty, from the flow's own timer
@@ -247,3 +247,12 @@ without macros, placed unless marked. Blank cells were not reached.
      - 0
      - 19,124 (sign-off's routing check)
      -
+   * - r30 release run of release 1.1: SIGNOFF PASS, every project check, views, then --release PASS
+     - 66b82e8
+     - ECO, GDS, sign-off, project checks, views, release
+     - +0.206 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 1.36 (sign-off)
