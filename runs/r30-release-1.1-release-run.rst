@@ -164,6 +164,12 @@ with its antenna lines left out, equals release 1.0's (run r14's views) line for
 carries 178 antenna lines that 1.0's did not. The layout picture ``runs/routed.png`` was drawn
 from this run's final database by ``make image``.
 
+The testbench, the model and the test cases are those of release 1.0 (no difference from
+commit f9365c8 in ``tb/``, ``model/`` and ``tests/``). Sign-off's bench passed its 15 items,
+coverage read 98.5% of lines and 97.2% of branches, and the mutants 96.7% killed over all and
+85% of the control set, the same figures as run r14, with the same four survivors listed in
+sign-off's notes.
+
 Release
 -------
 
