@@ -34,6 +34,10 @@ module cre_beamformer (
     logic               sum_clk;
     logic               out_i_clk;
     logic               out_q_clk;
+    logic [39:0]        held_weight_i;
+    logic [39:0]        held_weight_q;
+    logic               weight_change;
+    logic               weight_clk;
 
     // Beat control
     always_ff @(posedge clk or negedge rst_n) begin
@@ -56,6 +60,29 @@ module cre_beamformer (
 
     assign product_load = in_valid | second_part;
 
+    // Weights of the second beat
+    // A host write can land between the two beats of a sample. The first beat reads the weight
+    // registers and the second a copy of them taken in the first beat, so that both parts of every
+    // sample use one set of weights. The copy loads only when the registers differ from it.
+    assign weight_change = (weight_i != held_weight_i) | (weight_q != held_weight_q);
+
+    cre_clock_gate u_weight_gate (
+        .clk         (clk),
+        .enable      (in_valid & weight_change),
+        .test_enable (test_enable),
+        .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_weight_i <= '0;
+            held_weight_q <= '0;
+        end else begin
+            held_weight_i <= weight_i;
+            held_weight_q <= weight_q;
+        end
+    end
+
     // B1 element products
     // The I part is x_i w_i - x_q w_q and the Q part x_q w_i + x_i w_q. Each multiplier keeps
     // its weight and the beats swap the element samples, because a static weight switches far
@@ -74,8 +101,8 @@ module cre_beamformer (
 
         assign element_i        = in_data[12*k +: 6];
         assign element_q        = in_data[12*k + 6 +: 6];
-        assign element_weight_i = weight_i[10*k +: 10];
-        assign element_weight_q = weight_q[10*k +: 10];
+        assign element_weight_i = second_part ? held_weight_i[10*k +: 10] : weight_i[10*k +: 10];
+        assign element_weight_q = second_part ? held_weight_q[10*k +: 10] : weight_q[10*k +: 10];
         assign sample_first     = second_part ? element_q : element_i;
         assign sample_second    = second_part ? element_i : element_q;
         assign product_first    = element_weight_i * sample_first;

@@ -44,6 +44,9 @@ module cre_fir (
     logic               sum_clk;
     logic               out_i_clk;
     logic               out_q_clk;
+    logic [79:0]        sample_coef;
+    logic               coef_change;
+    logic               coef_clk;
 
     // Beat control
     always_ff @(posedge clk or negedge rst_n) begin
@@ -141,6 +144,27 @@ module cre_fir (
         end
     end
 
+    // Coefficients of the current sample
+    // A host write can land between the I and Q beats of the product stage. The multipliers read a
+    // copy of the coefficients that follows the register file only while the fold register holds
+    // no I part, so that both parts of every output sample use one set of coefficients.
+    assign coef_change = (coef != sample_coef);
+
+    cre_clock_gate u_coef_gate (
+        .clk         (clk),
+        .enable      (coef_change & ~(fold_valid & ~fold_part)),
+        .test_enable (test_enable),
+        .gated_clk   (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_coef <= '0;
+        end else begin
+            sample_coef <= coef;
+        end
+    end
+
     // F2 products
     // Each coefficient is recoded into five radix-4 Booth digits. The rows carry their top bit
     // inverted in place of a sign extension, and the constant takes those offsets back and adds
@@ -152,7 +176,7 @@ module cre_fir (
         logic        [4:0]  negate;
         logic        [18:0] row_sum;
 
-        assign coefficient = {coef[10*k +: 10], 1'b0};
+        assign coefficient = {sample_coef[10*k +: 10], 1'b0};
         assign operand     = 11'(fold[k]);
 
         for (genvar i = 0; i < 5; i++) begin : g_digit

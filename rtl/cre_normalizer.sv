@@ -279,7 +279,7 @@ module cre_normalizer #(
 
     // Stepped gain
     // It is registered so that the multiplier only sees a select at a block start. It follows the
-    // step flags and a gain write one cycle later, well before the next sample can arrive.
+    // step flags and a gain write one cycle later.
     assign gain_step    = {5'd0, gain[11:4]} + 13'sd1;
     assign gain_lowered = $signed({2'b00, gain}) - gain_step;
     assign gain_raised  = $signed({2'b00, gain}) + gain_step;
@@ -316,7 +316,9 @@ module cre_normalizer #(
     end
 
     // Gain of the current block
-    assign step_apply = block_first & agc_enable & (step_high | step_low);
+    // A gain written in the cycle before a block's first sample has not reached the stepped gain
+    // yet, so that block takes the written gain unstepped.
+    assign step_apply = block_first & agc_enable & (step_high | step_low) & ~stepped_refresh;
     assign gain_used  = step_apply ? gain_stepped : gain;
     assign gain_load  = gain_write | (in_valid & step_apply);
 
