@@ -63,8 +63,30 @@ reason = "APB reset, asserted asynchronously and released through its own synchr
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]
+to = ["u_bridge.u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "the core reset reaches pclk only as the core-in-reset flag, through a two-flop synchronizer"
+reason = "the core reset enters pclk as the core-in-reset flag, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+to = ["u_bridge.u_acknowledge_sync.stage1"]
+modes = ["func"]
+reason = "the core reset clears the acknowledge flop, whose output enters pclk only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+to = ["u_bridge.u_irq_sync.stage1"]
+modes = ["func"]
+reason = "the core reset clears the host-owns flop, whose output enters pclk only through the irq synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_reset.stage2"]
+to = ["u_bridge.prdata", "u_bridge.pslverr"]
+modes = ["func"]
+reason = "the response registers have no reset and load only on host_done, which a core reset clears, and prdata and pslverr take them only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
