@@ -84,7 +84,8 @@ Supply grid
 -----------
 
 The block has one supply. The SRAMs' periphery and array supplies are joined to VDD inside
-the block, so the chip sees only VDD and VSS.
+the block, so the chip sees only VDD and VSS. The block contains no decoupling cells, and its
+fill is plain filler.
 
 =========  ==========  ===========  ===========================  ==============================
 Layer      Direction   Width (um)   Pitch (um)                   Extent
@@ -150,7 +151,8 @@ Resets
 Each clock has its own active-low reset. Each reset is asserted asynchronously and released
 through a two-flop synchronizer in its own domain, so the chip can drive it from any
 glitch-free source without timing it to the clock. The Bantry-CRE specification, section
-Resets, gives the full behaviour, and the table gives what the chip must respect.
+Resets, gives the full behaviour, and the table gives what the chip must respect. An access
+counts in the ``pclk`` cycle of its setup phase.
 
 ===========  ========  ==============================  =========================================
 Reset        Domain    Minimum length                  After release
@@ -158,13 +160,16 @@ Reset        Domain    Minimum length                  After release
 ``rst_n``    ``clk``   160 ns, with both clocks        The first sample accepted is one offered at
                        running (18 ``clk`` and         the sixth rising edge of ``clk`` with
                        8 ``pclk`` cycles)              ``rst_n`` high. An APB access in the first
-                                                       2 ``pclk`` cycles ends with ``pslverr``,
-                                                       and from the fifth cycle accesses are
-                                                       normal
+                                                       2 ``pclk`` cycles ends with ``pslverr``.
+                                                       An access in the 3rd or 4th ``pclk`` cycle
+                                                       ends with ``pslverr`` and no effect, or
+                                                       normally. From the fifth cycle accesses
+                                                       are normal
 ``presetn``  ``pclk``  160 ns, with both clocks        An access in the first cycle is held with
                        running                         ``pready`` low until the bridge is ready.
-                                                       ``irq`` follows the core again 2 to 3
-                                                       ``pclk`` cycles after the release
+                                                       ``irq`` follows the core again from the
+                                                       fourth rising edge of ``pclk`` at which
+                                                       ``presetn`` is high
 ===========  ========  ==============================  =========================================
 
 The two resets may be released in either order or together. The specification fixes the
@@ -281,16 +286,16 @@ apart and are left out of the shares. Each workload is a run of the testbench (`
 ``idle`` and ``partial`` in Verification, section Runs), and the figures are those of run
 r30, with release 1.0's (run r14) in brackets.
 
-===============  ===========================================  ==========================  ===========================  ==============================
-Workload         Activity                                     Standard cells (mW)         SRAMs (mW)                   Share of full load
-===============  ===========================================  ==========================  ===========================  ==============================
-Full load        Both channels with every lag, one sample     34.50 (34.96)              0.108 (0.108)             100%
+===============  ===========================================  ===================  =============  ==================
+Workload         Activity                                     Standard cells (mW)  SRAMs (mW)     Share of full load
+===============  ===========================================  ===================  =============  ==================
+Full load        Both channels with every lag, one sample     34.50 (34.96)        0.108 (0.108)  100%
                  every two cycles
-Idle             Stream arriving, replica path and both       4.38 (4.43)               0.002 (0.002)             12.71% (12.67%)
-                 channels off                                                                                          (at most 15%)
-Partial          LHCP alone with 12 lags                      16.72 (17.09)           0.101 (0.101)             48.4% (48.9%)
-                                                                                                                       (at most 50%)
-===============  ===========================================  ==========================  ===========================  ==============================
+Idle             Stream arriving, replica path and both       4.38 (4.43)          0.002 (0.002)  12.71% (12.67%)
+                 channels off                                                                     (at most 15%)
+Partial          LHCP alone with 12 lags                      16.72 (17.09)        0.101 (0.101)  48.4% (48.9%)
+                                                                                                  (at most 50%)
+===============  ===========================================  ===================  =============  ==================
 
 Hand-off views
 --------------

@@ -63,9 +63,10 @@ Offset   Register           Access  Reset           Fields
 0x00C    ``DROPS``          RO      0               [15:0] dropped dumps, saturating
 0x010    ``SETTINGS``       RO      0               [7:0] settings count
 0x014    ``COMMIT``         RW      0               [0] commit (write 1), reads as armed
-0x018    ``BANK``           RW      0               [3:0] dumps in the host bank, [4] host owns
-                                                    a bank, [15:8] hand-overs modulo 256,
-                                                    write [0] = 1 to release
+0x018    ``BANK``           RW      0               [3:0] dumps in the host bank (0 while the
+                                                    host owns none), [4] host owns a bank,
+                                                    [15:8] hand-overs modulo 256, write [0] = 1
+                                                    to release
 0x020    ``DELAY``          RW      32              [12:0] pending coarse delay, 32 to 8,160
 0x024    ``DOPPLER``        RW      0               [31:0] pending Doppler word
 0x028    ``CHANNELS``       RW      see fields      [0] LHCP on, [1] RHCP on, [13:8] LHCP lag
@@ -88,7 +89,8 @@ Offset   Register           Access  Reset           Fields
 
 Writing ``ERRORS`` clears each bit written as 1. Reading ``COMMIT`` gives ``STATUS.armed``.
 A write to ``COMMIT`` or ``BANK`` with bit 0 clear has no effect and no error. The
-``STATUS`` channel bits show the settings of the dump in progress at the input port.
+``STATUS`` channel bits show the settings of the dump in progress at the input port. The
+dump in progress changes when the first sample of the next dump is accepted.
 
 Dump window
 -----------
@@ -125,6 +127,7 @@ writer's bank is full
 ``ERRORS`` clear in the cycle a new error occurs   The new error stays set
 Gain write while the normalizer runs               Takes effect at a sample that is not fixed
 Weight or coefficient write while the replica      Takes effect at a sample that is not fixed,
-path runs                                          so write them while it is off
+path runs                                          so write them while it is off (specification,
+                                                   section Adaptive gain)
 Access against either reset                        Specification, section Resets
 =================================================  =============================================

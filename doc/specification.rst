@@ -130,9 +130,11 @@ Every sample of block ``B`` uses gain ``g(B)``. Blocks 0 and 1 use the register 
    g(B) = min(4095, g(B-1) + floor(g(B-1) / 16) + 1)   if P(B-2) < LOW
    g(B) = g(B-1)                                        otherwise
 
-and ``g(B) = g(B-1)`` when the bit is clear. The update uses the power of the block before
-last because the last sample of a block can arrive two cycles before the first sample of the
-next, which is too short to sum the power and form a new gain.
+and ``g(B) = g(B-1)`` when the bit is clear. The update into block ``B`` uses the AGC bit as
+it stands when the first sample of block ``B`` reaches the normalizer, and an AGC write while
+the normalizer runs takes effect at a sample that is not fixed. The update uses the power of
+the block before last because the last sample of a block can arrive two cycles before the
+first sample of the next, which is too short to sum the power and form a new gain.
 
 ===================  =======  ======
 Normalizer           LOW      HIGH
@@ -141,9 +143,14 @@ Direct (4-bit)       8,192    32,768
 Reflected (3-bit)    2,048    8,192
 ===================  =======  ======
 
-The current gain is read from ``GAIN_DIRECT``, ``GAIN_LHCP`` or ``GAIN_RHCP``. A write to
-one of them sets the gain. The host writes the gains while the normalizer is off. A gain written while the normalizer runs takes effect at a sample that this
-specification does not fix, and the adaptation goes on from the written value.
+``GAIN_x`` (``GAIN_DIRECT``, ``GAIN_LHCP`` or ``GAIN_RHCP``) reads the gain that the
+normalizer applied to its latest sample, or the value written since. A write to one of them
+sets the gain. The host writes the gains while the normalizer is off. A path counts as off
+from 16 ``clk`` cycles after a ``STATUS`` read has shown it off until the first sample of a
+dump in which it is on. A gain written while the normalizer runs takes effect at a sample that
+is not fixed, and the adaptation goes on from the written value. A gain written between the
+last sample of block ``B - 1`` and the first of block ``B`` becomes ``g(B)`` itself or the
+``g(B - 1)`` that the update starts from, which is not fixed.
 
 Delay line
 ~~~~~~~~~~
@@ -291,8 +298,9 @@ becomes active for the whole dump that starts at the boundary, in every unit at 
 front end, the delay line, the NCO, the tap chains, the accumulators and the dump header. If
 it is armed later, it waits for the next boundary. ``STATUS.armed`` stays set until the first
 sample of that dump has reached the correlator, which is at most 4 cycles after it is accepted.
-The settings count in ``SETTINGS`` advances by one for each commit taken, and every dump
-header carries the count in effect for the dump.
+Each commit taken advances the settings count in ``SETTINGS`` by one, and every dump header
+carries the count in effect for the dump. ``SETTINGS`` advances when the first sample of the
+dump that the commit applies to is accepted.
 
 A delay change moves the replica index at the boundary. For the dump's first sample ``n_B``
 the delay line delivers ``r[n_B - D_new]``, and the index then advances by one per sample.
@@ -300,10 +308,12 @@ the delay line delivers ``r[n_B - D_new]``, and the index then advances by one p
 Dump contents
 ~~~~~~~~~~~~~
 
-At the end of a dump in which at least one channel was on, the dump writer puts
-``2 LAGS + 1`` words of 48 bits into a bank: a header, then LHCP lags 0 to ``LAGS - 1``,
-then RHCP lags 0 to ``LAGS - 1``. A lag that was inactive in the dump, or a lag of a channel
-that was off, is written as zero. A dump in which both channels were off is not written.
+For a dump in which at least one channel was on, the dump writer puts ``2 LAGS + 1`` words
+of 48 bits into a bank: a header, then LHCP lags 0 to ``LAGS - 1``, then RHCP lags 0 to
+``LAGS - 1``. A lag that was inactive in the dump, or a lag of a channel that was off, is
+written as zero. A dump in which both channels were off is not written. A dump is captured,
+and then written, when the first sample of the next dump reaches the accumulators, so the last
+dump before a pause in the stream waits for the next sample.
 
 ======  ===================================================================
 Bits    Header field
@@ -331,9 +341,10 @@ dumps (3 for ``LAGS = 32``), and dump ``d`` of a bank starts at word ``d (2 LAGS
 * When a dump is complete and the host still owns its bank, the writer keeps filling its own.
 * When a dump ends and the writer's bank has no room for another, the dump is dropped. The
   drop counter advances and ``ERRORS.overflow`` is set. The accumulators go on as usual.
-* When the host releases its bank (``BANK.release``), ``irq`` clears. If the writer's bank
-  holds complete dumps and no dump is being written, the banks swap at once and ``irq`` is set
-  again. If a dump is being written, the swap follows its last word.
+* When the host releases its bank (``BANK.release``), the bank is freed. If the writer's bank
+  holds complete dumps and no dump is being written, the banks swap at once and ``irq`` stays
+  set. If a dump is being written, ``irq`` is low until the swap that follows its last word.
+  Otherwise ``irq`` clears.
 
 A dump takes ``2 LAGS + 1`` cycles to write. A dump lasts at least ``2 LAGS + 2`` cycles, so
 the writer has always finished one dump before the next one ends. The host must read and
@@ -385,10 +396,11 @@ sample that can be accepted is one offered at the sixth rising edge of ``clk`` a
 the first sample accepted.
 
 An APB reset returns the bridge and its synchronizers to idle and clears ``irq``, which
-follows the core's state again 2 to 3 ``pclk`` cycles after the release. The core is not
-affected.
+follows the core's state again from the fourth rising edge of ``pclk`` at which ``presetn`` is
+high. The core is not affected.
 
-The outcome of an access that meets a reset:
+The table gives the outcome of an access that meets a reset. An access counts in the
+``pclk`` cycle of its setup phase.
 
 ========================================  =====================================================
 Case                                      Outcome
@@ -399,6 +411,8 @@ Core reset while the request is up        ``pslverr``, or normal completion if t
                                           effect is undone by the reset in either case
 Access in the first 2 ``pclk`` cycles     ``pslverr``, no effect, because the flag is still set
 after ``rst_n`` rises
+Access in the 3rd or 4th ``pclk`` cycle   ``pslverr`` and no effect, or normal
+after ``rst_n`` rises
 Access from the 5th ``pclk`` cycle after  Normal
 ``rst_n`` rises
 APB reset while the request is up         The core performs the access in full, with its own
@@ -407,9 +421,10 @@ APB reset while the request is up         The core performs the access in full, 
 Access in the first cycle after           Held with ``pready`` low until the bridge leaves
 ``presetn`` rises                         reset and sees the acknowledge low, then normal
 Both resets together                      As the core reset while they are low. An access in
-                                          the first 4 ``pclk`` cycles after the release is held
-                                          and then ends either with ``pslverr`` and no effect or
-                                          normally, depending on the phase of the clocks
+                                          the first 4 ``pclk`` cycles after the later of the two
+                                          releases is held and then ends either with ``pslverr``
+                                          and no effect or normally, depending on the phase of
+                                          the clocks
 ========================================  =====================================================
 
 Clocks and test
