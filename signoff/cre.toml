@@ -41,10 +41,25 @@ names = ["paddr[0]", "paddr[1]"]
 reason = "registers are word-aligned and the interface description says that paddr bits 1:0 are ignored"
 
 # Clock-domain crossings, all in the APB bridge
+# The core reset also clears acknowledge, host_owns and host_done. The check takes the paths through those
+# flops as crossings from the flops themselves, so their entries give the reset's part in the reason.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.acknowledge", "u_dump.host_owns"]
-reason = "four-phase request and acknowledge of the bridge, and the host-owns flag that becomes irq"
+from = ["u_bridge.request"]
+to = ["u_bridge.u_request_sync.stage1"]
+reason = "four-phase request of the bridge, held until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge"]
+to = ["u_bridge.u_acknowledge_sync.stage1"]
+reason = "four-phase acknowledge of the bridge, set on host_done and cleared by the request's fall or the core reset, and read in pclk only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dump.host_owns"]
+to = ["u_bridge.u_irq_sync.stage1"]
+reason = "host-owns flag of the dump banks, set at a swap and cleared by a release or the core reset, and read in pclk only through the irq synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -68,27 +83,6 @@ modes = ["func"]
 reason = "the core reset enters pclk as the core-in-reset flag, through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.stage2"]
-to = ["u_bridge.u_acknowledge_sync.stage1"]
-modes = ["func"]
-reason = "the core reset clears the acknowledge flop, whose output enters pclk only through its two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.stage2"]
-to = ["u_bridge.u_irq_sync.stage1"]
-modes = ["func"]
-reason = "the core reset clears the host-owns flop, whose output enters pclk only through the irq synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_reset.stage2"]
-to = ["u_bridge.prdata", "u_bridge.pslverr"]
-modes = ["func"]
-reason = "the response registers have no reset and load only on host_done, which a core reset clears, and prdata and pslverr take them only after the synchronized acknowledge"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_bridge.host_address", "u_bridge.host_wdata", "u_bridge.host_write"]
 reason = "held on the pclk side while the request is up, and read by the core only after the synchronized request"
@@ -97,4 +91,4 @@ reason = "held on the pclk side while the request is up, and read by the core on
 scheme = "qualified"
 from = ["u_bridge.response_rdata", "u_bridge.response_error"]
 to = ["u_bridge.prdata", "u_bridge.pslverr"]
-reason = "held on the clk side while the acknowledge is up, and loaded into prdata and pslverr only after the synchronized acknowledge"
+reason = "no reset, loaded only on host_done, which the core reset clears, and taken into prdata and pslverr only after the synchronized acknowledge"
