@@ -66,7 +66,8 @@
       "+test=commit_race +case=commit_race",
       "+test=rate +case=rate",
       "+test=delay_limits +case=delay_limits",
-      "+test=reset_phases +seed=1"
+      "+test=reset_phases +seed=1",
+      "+test=write_race"
     ]
   },
   "spec": "doc/specification.rst",

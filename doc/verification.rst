@@ -41,6 +41,11 @@ Run                 What it covers
 ``reset_phases``    No case file. Each reset at 80 offsets through a transfer from a random
                     start state, register read-back, and the first sample accepted after
                     ``rst_n`` rises
+``write_race``      No case file. Every ``WEIGHT_k`` and ``COEF_i`` written against the
+                    stream at both clk phases of a sample, each replica sample read back
+                    through a dump and checked against the old and new settings, and each
+                    gain written across a block start with AGC on, in a steady stream and
+                    after a pause, read back over APB
 ==================  ===================================================================
 
 Coverage and mutants

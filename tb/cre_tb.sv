@@ -1247,6 +1247,538 @@ module cre_tb;
     check_first_sample_after_reset();
   endtask
 
+  // Write races
+  localparam int RACE_RUN_IN = 24;
+  localparam int RACE_PAUSE_CYCLES = 40;
+  localparam int RACE_DUMP_LENGTH = 128;
+  localparam int RACE_FIRST_DUMP = 64;
+  localparam int RACE_WRITE_INDEX = 60;
+  localparam int RACE_WINDOW_LEAD = 8;
+  localparam int RACE_DELAY = 32;
+  localparam int RACE_OFFSETS = 2;
+  localparam int RACE_BLOCK = 1024;
+  localparam int RACE_GAIN_LOW = 300;
+  localparam int RACE_GAIN_HIGH = 600;
+  localparam int RACE_MODE_REPLICA = 0;
+  localparam int RACE_MODE_GAIN = 1;
+  localparam int RACE_WEIGHTS = 0;
+  localparam int RACE_COEFFICIENTS = 1;
+  localparam real RACE_EDGE_MARGIN_NS = 1.0;
+
+  // Sweeps of the gain write, as clk cycles from the request edge to the offer of a block's
+  // first sample, one range for each normalizer (direct, LHCP, RHCP) and stream kind
+  int race_gain_first [3][2] = '{'{-10, -10}, '{-1, -1}, '{-1, -1}};
+  int race_gain_last [3][2] = '{'{-5, -5}, '{4, 4}, '{4, 4}};
+
+  // Stream state
+  int race_mode;
+  int race_next;
+  int race_stop;
+  int race_plan_index;
+  int race_plan_offset;
+  int race_plan_run_in;
+  int race_plan_pause;
+  bit race_plan_ready;
+  longint race_plan_edge;
+  realtime race_write_time;
+  longint race_last_edge;
+  int race_element;
+  int race_impulse;
+  logic [71:0] race_samples[$];
+  realtime clk_rise_time;
+  int race_misses;
+  int race_points;
+
+  // Replica path settings on either side of a write
+  int race_kind;
+  int race_weight_i[2][4];
+  int race_weight_q[2][4];
+  int race_coefficient[2][8];
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  function automatic void race_miss(input string reason);
+    failed = 1;
+    race_misses++;
+    $display("BENCH FAIL write_race: %s", reason);
+  endfunction
+
+  function automatic int field(input logic [71:0] sample, input int low);
+    logic signed [5:0] value;
+    value = sample[low +: 6];
+    return value;
+  endfunction
+
+  function automatic int saturate(input int low, input int high, input int value);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic int raised_gain(input int gain);
+    return gain + gain / 16 + 1 > 4095 ? 4095 : gain + gain / 16 + 1;
+  endfunction
+
+  // Stimulus
+  function automatic int small_field();
+    return (random_word() % 4) - 2;
+  endfunction
+
+  function automatic int strong_field();
+    return random_word() % 5 + 2;
+  endfunction
+
+  function automatic logic [71:0] race_sample(input int index);
+    logic [71:0] value;
+    value = random_sample();
+    if (race_mode == RACE_MODE_GAIN) begin
+      for (int k = 0; k < 6; k++) begin
+        value[12 * k +: 6] = 6'(small_field());
+        value[12 * k + 6 +: 6] = 6'(small_field());
+      end
+    end else begin
+      value[12 * race_element +: 6] = 6'(strong_field());
+      value[12 * race_element + 6 +: 6] = 6'(strong_field());
+      value[59:48] = index == race_impulse ? 12'd4 : 12'd0;
+    end
+    return value;
+  endfunction
+
+  // Offer edge of the placed sample. The write starts at pclk edge P and the bridge raises its
+  // request at the next one, so counting from the first clk edge after that request edge puts
+  // each offset exactly one cycle after the one before. Pclk edges within a margin of a clk
+  // edge are skipped, because their order would then rest on the simulator.
+  task automatic plan_race_write();
+    realtime start;
+    realtime request;
+    real since;
+    longint first_edge;
+    longint earliest;
+    start = pclk_rise_time;
+    while (start < $realtime + 4.0 * PCLK_PERIOD_NS)
+      start += PCLK_PERIOD_NS;
+    earliest = race_last_edge + (race_plan_pause > 2 ? race_plan_pause : 2);
+    if (earliest < clk_rises + 1)
+      earliest = clk_rises + 1;
+    forever begin
+      request = start + PCLK_PERIOD_NS;
+      since = request - clk_rise_time;
+      first_edge = clk_rises + longint'($floor(since / clk_period_ns)) + 1;
+      since = since - $floor(since / clk_period_ns) * clk_period_ns;
+      race_plan_edge = first_edge + race_plan_offset;
+      if (since > RACE_EDGE_MARGIN_NS && since < clk_period_ns - RACE_EDGE_MARGIN_NS
+          && race_plan_edge - 2 * race_plan_run_in >= earliest)
+        break;
+      start += PCLK_PERIOD_NS;
+    end
+    race_write_time = start;
+    race_plan_ready = 1;
+  endtask
+
+  task automatic drive_race_stream();
+    longint offer_edge;
+    forever begin
+      if (race_next >= race_stop) begin
+        idle_cycle();
+        continue;
+      end
+      if (race_plan_index >= 0 && race_next == race_plan_index - race_plan_run_in)
+        plan_race_write();
+      if (race_plan_ready && race_next >= race_plan_index - race_plan_run_in && race_next <= race_plan_index)
+        offer_edge = race_plan_edge - 2 * (race_plan_index - race_next);
+      else
+        offer_edge = race_last_edge + 2 > clk_rises + 1 ? race_last_edge + 2 : clk_rises + 1;
+      if (offer_edge < race_last_edge + 2 || offer_edge < clk_rises + 1)
+        fail($sformatf("write_race: sample %0d due at clk edge %0d, too early", race_next, offer_edge));
+      while (clk_rises < offer_edge - 1)
+        idle_cycle();
+      race_samples.push_back(race_sample(race_next));
+      offer_cycle(race_samples[race_next]);
+      if (accepted_offer_cycle.size() != race_next + 1)
+        fail($sformatf("write_race: sample %0d offered at clk edge %0d was not accepted", race_next, clk_rises));
+      race_last_edge = clk_rises;
+      if (race_next == race_plan_index)
+        race_plan_index = -1;
+      race_next++;
+    end
+  endtask
+
+  task automatic wait_race_index(input int index);
+    while (race_next < index)
+      @(posedge clk);
+  endtask
+
+  // Write at the pclk edge that the stream plans
+  task automatic race_write(input int index, input int offset, input int run_in, input int pause,
+                            input logic [11:0] address, input logic [31:0] data, input string what);
+    race_plan_offset = offset;
+    race_plan_run_in = run_in;
+    race_plan_pause = pause;
+    race_plan_ready = 0;
+    race_plan_index = index;
+    wait (race_plan_ready);
+    #(race_write_time - PCLK_PERIOD_NS / 2.0 - $realtime);
+    apb_write(address, data, 1'b0, what);
+  endtask
+
+  // Replica model
+  function automatic int beam(input int index, input int side, input bit q_part);
+    int sum;
+    int element_i;
+    int element_q;
+    sum = 0;
+    for (int k = 0; k < 4; k++) begin
+      element_i = field(race_samples[index], 12 * k);
+      element_q = field(race_samples[index], 12 * k + 6);
+      if (q_part)
+        sum += element_i * race_weight_q[side][k] + element_q * race_weight_i[side][k];
+      else
+        sum += element_i * race_weight_i[side][k] - element_q * race_weight_q[side][k];
+    end
+    return saturate(-128, 127, (sum + 512) >>> 10);
+  endfunction
+
+  // Side of the settings for one part of one sample, with the switch at sample switch_index.
+  // A split switch takes I from the old settings and Q from the new ones.
+  function automatic int race_side(input int index, input int switch_index, input bit split, input bit q_part);
+    if (index != switch_index)
+      return index > switch_index;
+    return split ? q_part : 1;
+  endfunction
+
+  function automatic int replica(input int index, input int switch_index, input bit split, input bit q_part);
+    int sum;
+    int beam_side;
+    int coefficient_side;
+    int tap;
+    int filtered;
+    int normalized;
+    sum = 0;
+    coefficient_side = race_kind == RACE_COEFFICIENTS ? race_side(index, switch_index, split, q_part) : 0;
+    for (int i = 0; i < 16; i++) begin
+      beam_side = race_kind == RACE_WEIGHTS ? race_side(index - i, switch_index, split, q_part) : 0;
+      tap = i < 8 ? i : 15 - i;
+      sum += race_coefficient[coefficient_side][tap] * beam(index - i, beam_side, q_part);
+    end
+    filtered = saturate(-128, 127, (sum + 256) >>> 9);
+    normalized = saturate(-8, 7, (filtered * 1024 + 512) >>> 10);
+    return saturate(-8, 7, (normalized * 127 + 64) >>> 7);
+  endfunction
+
+  function automatic bit window_matches(input int window_low, input int switch_index, input bit split,
+                                        input int observed_i[], input int observed_q[]);
+    for (int m = 0; m < observed_i.size(); m++)
+      if (replica(window_low + m, switch_index, split, 1'b0) != observed_i[m]
+          || replica(window_low + m, switch_index, split, 1'b1) != observed_q[m])
+        return 0;
+    return 1;
+  endfunction
+
+  // One write of a weight or coefficient against the stream, read back through a dump. The
+  // LHCP channel carries one sample that normalizes to 1 near the end of the dump, so lag k of
+  // the dump holds the replica sample k before it, and the dump shows lags consecutive replica
+  // samples around the write. Every sample there must come wholly from the old settings or
+  // wholly from the new ones, with one switch.
+  task automatic race_replica_point(input int dump, input int offset, input logic [11:0] address,
+                                    input logic [31:0] data, input string what);
+    int dump_start;
+    int write_index;
+    int window_low;
+    int observed_i[];
+    int observed_q[];
+    int switch_index;
+    int fits;
+    int waits;
+    logic [31:0] word;
+    logic signed [23:0] lag_i;
+    logic signed [7:0] lag_q;
+    string where;
+    string settings;
+    dump_start = RACE_FIRST_DUMP + (dump - 1) * RACE_DUMP_LENGTH;
+    write_index = dump_start + RACE_WRITE_INDEX;
+    window_low = write_index - RACE_WINDOW_LEAD;
+    race_impulse = window_low + lags - 1 + RACE_DELAY;
+    if (race_impulse >= dump_start + RACE_DUMP_LENGTH)
+      fail("write_race: window does not fit the dump");
+    where = $sformatf("%s at offset %0d (sample %0d)", what, offset, write_index);
+    settings = "coefficients";
+    if (race_kind == RACE_WEIGHTS)
+      settings = "weights";
+    race_points++;
+
+    // Stream through the dump and the first samples of the next
+    race_stop = dump_start + RACE_DUMP_LENGTH + 4;
+    race_write(write_index, offset, RACE_RUN_IN, 0, address, data, where);
+    wait_race_index(race_stop);
+    waits = 0;
+    while (!irq) begin
+      @(posedge pclk);
+      waits++;
+      if (waits > 2000)
+        fail($sformatf("write_race: no irq for dump %0d", dump));
+    end
+
+    // Header and LHCP lags
+    apb_check(ADDRESS_BANK, 32'h11, 32'h1F, {where, ": BANK"});
+    apb_check(ADDRESS_DUMP_WINDOW, {8'(RACE_DUMP_LENGTH), 8'h1, 16'(dump)}, 32'hFFFFFFFF, {where, ": header"});
+    observed_i = new[lags];
+    observed_q = new[lags];
+    for (int k = 0; k < lags; k++) begin
+      apb_read(ADDRESS_DUMP_WINDOW + 12'(8 * (k + 1)), word, 1'b0, {where, ": lag"});
+      lag_i = word[23:0];
+      lag_q = word[31:24];
+      observed_i[lags - 1 - k] = lag_i;
+      observed_q[lags - 1 - k] = -lag_q;
+    end
+    apb_write(ADDRESS_BANK, 32'h1, 1'b0, {where, ": release"});
+
+    // One clean switch in the window
+    fits = 0;
+    switch_index = -1;
+    for (int s = window_low + 1; s < window_low + lags; s++)
+      if (window_matches(window_low, s, 1'b0, observed_i, observed_q)) begin
+        fits++;
+        switch_index = s;
+      end
+    if (fits > 0) begin
+      $display("write_race: %s, switch at sample %0d", where, switch_index);
+      return;
+    end
+    for (int s = window_low; s < window_low + lags; s++)
+      if (window_matches(window_low, s, 1'b1, observed_i, observed_q)) begin
+        race_miss($sformatf("%s: sample %0d has I from the old %s and Q from the new", where, s, settings));
+        return;
+      end
+    for (int m = 0; m < lags; m++)
+      if (replica(window_low + m, window_low + lags, 1'b0, 1'b0) != observed_i[m]
+          || replica(window_low + m, window_low + lags, 1'b0, 1'b1) != observed_q[m]) begin
+        race_miss($sformatf("%s: replica %0d is (%0d, %0d), the old settings give (%0d, %0d), and no switch in samples %0d to %0d fits",
+                            where, window_low + m, observed_i[m], observed_q[m],
+                            replica(window_low + m, window_low + lags, 1'b0, 1'b0),
+                            replica(window_low + m, window_low + lags, 1'b0, 1'b1), window_low + 1, window_low + lags - 1));
+        return;
+      end
+    race_miss($sformatf("%s: the write did not reach samples %0d to %0d", where, window_low + 1, window_low + lags - 1));
+  endtask
+
+  // A mixed sample must differ from every clean switch, or a sweep point could not see it
+  task automatic check_race_stimulus(input int window_low, input string what);
+    int observed_i[];
+    int observed_q[];
+    observed_i = new[lags];
+    observed_q = new[lags];
+    for (int s = window_low; s < window_low + lags - 16; s++) begin
+      for (int m = 0; m < lags; m++) begin
+        observed_i[m] = replica(window_low + m, s, 1'b1, 1'b0);
+        observed_q[m] = replica(window_low + m, s, 1'b1, 1'b1);
+      end
+      for (int t = window_low; t <= window_low + lags; t++)
+        if (window_matches(window_low, t, 1'b0, observed_i, observed_q))
+          fail($sformatf("write_race: %s stimulus hides a mixed sample %0d", what, s));
+    end
+  endtask
+
+  task automatic race_settings_write(input logic [11:0] address, input logic [31:0] data);
+    apb_write(address, data, 1'b0, "write_race settings");
+  endtask
+
+  function automatic logic [31:0] weight_word(input int value_i, input int value_q);
+    return {6'd0, 10'(value_q), 6'd0, 10'(value_i)};
+  endfunction
+
+  // Every weight and coefficient register, written against the stream at both clk phases of a
+  // sample. The register under test swaps between two values of opposite sign, and the others
+  // stay zero.
+  task automatic run_replica_races();
+    int dump;
+    int value;
+    race_mode = RACE_MODE_REPLICA;
+    for (int k = 0; k < 4; k++)
+      race_settings_write(ADDRESS_WEIGHT + 12'(4 * k), 32'h0);
+    race_settings_write(ADDRESS_COEFFICIENT + 12'h1C, 32'h0);
+    race_settings_write(ADDRESS_AGC, 32'h0);
+    race_settings_write(ADDRESS_DUMP_LENGTH, RACE_DUMP_LENGTH);
+    race_settings_write(ADDRESS_CHANNELS, (lags << 16) | (lags << 8) | 1);
+    race_settings_write(ADDRESS_COMMIT, 32'h1);
+
+    // Dump 1 clears its taps
+    race_stop = RACE_FIRST_DUMP + RACE_DUMP_LENGTH + 4;
+    wait_race_index(race_stop);
+    wait (irq);
+    apb_write(ADDRESS_BANK, 32'h1, 1'b0, "write_race first dump release");
+
+    dump = 2;
+    for (int kind = RACE_WEIGHTS; kind <= RACE_COEFFICIENTS; kind++) begin
+      race_kind = kind;
+      for (int target = 0; target < (kind == RACE_WEIGHTS ? 4 : 8); target++) begin
+        for (int s = 0; s < 2; s++) begin
+          for (int k = 0; k < 4; k++) begin
+            race_weight_i[s][k] = 0;
+            race_weight_q[s][k] = 0;
+          end
+          for (int i = 0; i < 8; i++)
+            race_coefficient[s][i] = 0;
+          value = s == 0 ? 511 : -511;
+          if (kind == RACE_WEIGHTS) begin
+            race_element = target;
+            if (target % 2 == 0)
+              race_weight_i[s][target] = value;
+            else
+              race_weight_q[s][target] = value;
+            race_coefficient[s][0] = 511;
+          end else begin
+            race_element = 0;
+            race_weight_i[s][0] = 511;
+            race_coefficient[s][target] = value;
+          end
+        end
+
+        // Old values while the stream is paused
+        for (int k = 0; k < 4; k++)
+          race_settings_write(ADDRESS_WEIGHT + 12'(4 * k), weight_word(race_weight_i[0][k], race_weight_q[0][k]));
+        for (int i = 0; i < 8; i++)
+          race_settings_write(ADDRESS_COEFFICIENT + 12'(4 * i), 32'(10'(race_coefficient[0][i])));
+
+        for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+          if (kind == RACE_WEIGHTS)
+            race_replica_point(dump, offset, ADDRESS_WEIGHT + 12'(4 * target),
+                               weight_word(race_weight_i[1][target], race_weight_q[1][target]),
+                               $sformatf("WEIGHT_%0d write", target));
+          else
+            race_replica_point(dump, offset, ADDRESS_COEFFICIENT + 12'(4 * target),
+                               32'(10'(race_coefficient[1][target])), $sformatf("COEF_%0d write", target));
+          if (offset == 0)
+            check_race_stimulus(RACE_FIRST_DUMP + (dump - 1) * RACE_DUMP_LENGTH + RACE_WRITE_INDEX - RACE_WINDOW_LEAD,
+                                $sformatf("%s %0d", kind == RACE_WEIGHTS ? "WEIGHT" : "COEF", target));
+          for (int k = 0; k < 4; k++) begin
+            value = race_weight_i[0][k];
+            race_weight_i[0][k] = race_weight_i[1][k];
+            race_weight_i[1][k] = value;
+            value = race_weight_q[0][k];
+            race_weight_q[0][k] = race_weight_q[1][k];
+            race_weight_q[1][k] = value;
+          end
+          for (int i = 0; i < 8; i++) begin
+            value = race_coefficient[0][i];
+            race_coefficient[0][i] = race_coefficient[1][i];
+            race_coefficient[1][i] = value;
+          end
+          dump++;
+        end
+      end
+    end
+  endtask
+
+  // Gain writes across a block start, with AGC on for the normalizer under test and the stream
+  // kept small so that every block raises its gain. A write before the block's first sample gives
+  // the written gain stepped once, and one after it the written gain. Each sweep must see both.
+  task automatic run_gain_races();
+    logic [11:0] address;
+    logic [31:0] data;
+    int block;
+    int written;
+    int held;
+    int outcome;
+    bit seen_before;
+    bit seen_after;
+    string name;
+    string where;
+    string outcomes;
+    string stream;
+    race_mode = RACE_MODE_GAIN;
+    race_settings_write(ADDRESS_AGC, 32'h0);
+    race_settings_write(ADDRESS_DUMP_LENGTH, 32'd57500);
+    race_settings_write(ADDRESS_CHANNELS, (1 << 16) | (1 << 8) | 3);
+    race_settings_write(ADDRESS_COMMIT, 32'h1);
+    race_stop = 32'h7FFFFFFF;
+    block = 1;
+    for (int normalizer = 0; normalizer < 3; normalizer++) begin
+      address = normalizer == 0 ? ADDRESS_GAIN_DIRECT : normalizer == 1 ? ADDRESS_GAIN_LHCP : ADDRESS_GAIN_RHCP;
+      name = normalizer == 0 ? "GAIN_DIRECT" : normalizer == 1 ? "GAIN_LHCP" : "GAIN_RHCP";
+
+      // Gain and AGC set in the middle of a block
+      wait_race_index(RACE_FIRST_DUMP + block * RACE_BLOCK + RACE_BLOCK / 4);
+      race_settings_write(ADDRESS_AGC, 1 << normalizer);
+      race_settings_write(address, RACE_GAIN_HIGH);
+      apb_check(address, RACE_GAIN_HIGH, 32'hFFFFFFFF, {name, " after a write in the middle of a block"});
+      held = RACE_GAIN_HIGH;
+      written = RACE_GAIN_LOW;
+
+      for (int paused = 0; paused < 2; paused++) begin
+        seen_before = 0;
+        seen_after = 0;
+        outcomes = "";
+        stream = "in a steady stream";
+        if (paused)
+          stream = "after a pause";
+        for (int offset = race_gain_first[normalizer][paused]; offset <= race_gain_last[normalizer][paused];
+             offset++) begin
+          block++;
+          race_points++;
+          where = $sformatf("%s write of %0d at offset %0d to block %0d %s", name, written, offset, block, stream);
+          apb_check(address, held, 32'hFFFFFFFF, {where, ": gain before the write"});
+          race_write(RACE_FIRST_DUMP + block * RACE_BLOCK, offset, paused ? 0 : RACE_RUN_IN,
+                     paused ? RACE_PAUSE_CYCLES : 0, address, written, where);
+          apb_read(address, data, 1'b0, where);
+          outcome = data;
+          if (race_next >= RACE_FIRST_DUMP + (block + 1) * RACE_BLOCK)
+            fail($sformatf("write_race: %s read back after the block", where));
+          if (outcome == written) begin
+            seen_after = 1;
+            outcomes = {outcomes, " after"};
+          end else if (outcome == raised_gain(written)) begin
+            seen_before = 1;
+            outcomes = {outcomes, " before"};
+          end else begin
+            outcomes = {outcomes, " lost"};
+            race_miss($sformatf("%s: reads %0d, expected %0d or %0d%s", where, outcome, written, raised_gain(written),
+                                outcome == raised_gain(held) ? " (the write is lost, the old gain stepped)" : ""));
+          end
+          held = outcome;
+          written = written == RACE_GAIN_LOW ? RACE_GAIN_HIGH : RACE_GAIN_LOW;
+        end
+        $display("write_race: %s %s, offsets %0d to %0d:%s", name, stream, race_gain_first[normalizer][paused],
+                 race_gain_last[normalizer][paused], outcomes);
+        if (!seen_before || !seen_after)
+          race_miss($sformatf("%s %s: the sweep did not cross the block start", name, stream));
+      end
+
+      // Adaptation from the last written gain
+      block++;
+      wait_race_index(RACE_FIRST_DUMP + block * RACE_BLOCK + 16);
+      apb_check(address, raised_gain(held), 32'hFFFFFFFF, {name, " one block after the last write"});
+    end
+  endtask
+
+  task automatic run_write_race();
+    race_next = 0;
+    race_stop = 0;
+    race_plan_index = -1;
+    race_plan_ready = 0;
+    race_last_edge = 0;
+    race_misses = 0;
+    race_points = 0;
+    race_impulse = -1;
+    race_element = 0;
+    fork
+      drive_race_stream();
+    join_none
+    run_replica_races();
+
+    // Core reset, so that the normalizers count their blocks from sample 0
+    race_stop = 0;
+    repeat (8)
+      @(posedge clk);
+    reset_operation(RESET_CORE, RESET_MINIMUM_NS);
+    check_after_reset(RESET_CORE);
+    race_samples.delete();
+    race_next = 0;
+    race_last_edge = clk_rises;
+    run_gain_races();
+    $display("write_race: %0d sweep points, %0d missed", race_points, race_misses);
+    if (race_misses > 0)
+      fail($sformatf("write_race: %0d of %0d sweep points missed", race_misses, race_points));
+  endtask
+
   // Main sequence
   initial begin
     logic [31:0] data;
@@ -1321,6 +1853,8 @@ module cre_tb;
     // Case
     if (test_name == "reset_phases") begin
       cycles_limit = 100000;
+    end else if (test_name == "write_race") begin
+      cycles_limit = 200000;
     end else begin
       if (case_name == "")
         fail("no +case given");
@@ -1386,6 +1920,8 @@ module cre_tb;
 
     if (test_name == "reset_phases") begin
       run_reset_phases();
+    end else if (test_name == "write_race") begin
+      run_write_race();
     end else begin
       fork
         drive_case_stream();
