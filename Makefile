@@ -54,7 +54,8 @@ LAYOUT_CORES = 8
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/sram_clock.tcl flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/sram_clock.tcl flow/port_clocks.tcl flow/clock_fanout.tcl flow/clock_drivers.tcl \
+	flow/late_gates.tcl
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) clean_cts
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) cts
 

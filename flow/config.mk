@@ -81,9 +81,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # several nanoseconds of setup.
 export SRAM_CLOCK_LEAD = 1.5
 # Trial settings of run r21 (see its record): SRAM_CLOCK_BUFFER=sg13g2_buf_4 and TREE_PORT_CLOCKS=0 rebuild its
-# dropped tree-stage variants.
+# dropped tree-stage variants, with TREE_LATE_GATES=0, and TREE_LATE_GATES=0 alone rebuilds run r31's tree.
 export SRAM_CLOCK_BUFFER ?= sg13g2_buf_8
 export TREE_PORT_CLOCKS ?= 1
+export TREE_LATE_GATES ?= 1
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing

@@ -44,6 +44,15 @@ if {$::env(TREE_PORT_CLOCKS)} {
   estimate_parasitics -placement
 }
 
+# Late launching gates, with the port-clock step's procedures
+if {$::env(TREE_LATE_GATES)} {
+  if {!$::env(TREE_PORT_CLOCKS)} {
+    error "TREE_LATE_GATES needs TREE_PORT_CLOCKS"
+  }
+  source [file join [file dirname [info script]] late_gates.tcl]
+  estimate_parasitics -placement
+}
+
 # SRAM clocks, and tree buffers left without loads
 source [file join [file dirname [info script]] sram_clock.tcl]
 estimate_parasitics -placement
