@@ -15,10 +15,7 @@ most once every two ``clk`` cycles (57.5 Msps).
 The planned size is ``LAGS = 32``. The lag count per channel is a parameter of the RTL
 (16 to 32), and every figure below that depends on it is written in terms of ``LAGS``.
 
-The RTL was frozen at ``LAGS = 32`` as of commit 8e63fda, and the outline with it (see
-Floorplan). The clock-gating structure and operand isolation changed after that, because the
-power check of run r10 failed (see Clock gating), and the function did not. A later change
-to the function is made as an ECO on the frozen database.
+The outline is fixed for ``LAGS = 32`` (see Floorplan).
 
 Data flow
 ---------
@@ -476,11 +473,12 @@ path is off. The flag for this is the sample's own setting or the active one, so
 through both beats of a sample around a settings change and otherwise changes only at dump
 boundaries.
 
-The domain gates came after the RTL freeze. In run r10 every gate but the lags' sat on the
-root clock, and the tree that fed them, 3.7 mW of buffers and balancing delay buffers across
-the whole die, ran in every workload, which put the idle load at 18.7% and the partial load at
-51.4% of full load. The run records from r11 on give the breakdown and the effect of the
-change. The function and the reflected path's six stages are unchanged.
+A domain that is off stops the clock tree between its domain gate and the gates below it.
+Without the domain gates every gate but the lags' sits on the root clock, and the tree that
+feeds those gates runs in every workload. That tree takes 3.7 mW in buffers and balancing
+delay buffers across the whole die and puts the idle load at 18.7% and the partial load at
+51.4% of full load (run r10). The run records from r11 on give the breakdown with the domain
+gates. The domain gates change no function and add no stage to the reflected path.
 
 Clock tree
 ----------
@@ -497,21 +495,27 @@ branch that arrives about 1.5 ns before the mean, and removes the rest of its ch
 gives the read path that time. The wires from those nodes to the SRAMs run 500 to 800 um, and
 a buf_8 drives them with edges of 0.17 to 0.29 ns at the slow corner on placement estimates
 (run r21), against the SRAM clock pin's limit of 0.595 ns. A chain buffer more than 100 um
-from the next one keeps its size too. The tree step stops if an SRAM clock pin is driven by a
-buf_1 or by a cell of a delay chain, and the ECO stops on the same fault at a clock pin that it
-moves. In release 1.1's candidate two delay-line SRAMs hung on buf_1 cells inside delay
-chains, which failed sign-off with SRAM clock edges of 1.585 ns (run record r20).
+from the next one keeps its size too. A buf_1 inside a delay chain that drives an SRAM clock
+pin gives it edges of 1.585 ns at the slow corner (run r20), so the tree step stops if an
+SRAM clock pin is driven by a buf_1 or by a cell of a delay chain, and the ECO stops on the
+same fault at a clock pin that it moves.
 
-The lead takes time from the paths into the SRAMs and gives it to the read paths. At sign-off
-of run r20, with the SRAMs clocked 0.2 to 1.2 ns ahead of the mean, the paths into the SRAMs
-kept at least 1.49 ns of setup at the slow corner and 5.78 ns at the fast corner, the read
-paths 2.55 ns and 6.26 ns, and the SRAM inputs 0.32 ns and 0.13 ns of hold. A smaller lead
-would take hold margin from the SRAM inputs and bring back their hold buffers, while the
-setup margins leave room for the full 1.5 ns, so the lead stays at 1.5 ns. The +0.110 ns at
-an SRAM's ``A_MEN`` that run r18 reported after the ECO is where the ECO's setup repair
-stopped at its margin of 0.1 ns, which is now 0.35 ns.
-The insertion delay comes out at about 5.1 ns at the slow corner (runs r13 and r14). The port
-budgets count from the registers' mean arrival, so the ports do not see it.
+The lead takes time from the paths into the SRAMs and gives it to the read paths. With the
+SRAMs clocked 0.2 to 1.2 ns ahead of the mean, the paths into the SRAMs keep at least 1.49 ns
+of setup at the slow corner and 5.78 ns at the fast corner, the read paths 2.55 ns and
+6.26 ns, and the SRAM inputs 0.32 ns and 0.13 ns of hold (run r20, at sign-off). A smaller
+lead would take hold margin from the SRAM inputs and call for hold buffers on them, while the
+setup margins leave room for the full 1.5 ns, so the lead is 1.5 ns. The insertion delay
+comes out at about 5.1 ns at the slow corner (runs r13 and r14). The port budgets count from
+the registers' mean arrival, so the ports do not see it.
+
+The tree builder balances a branch down to a clock gate and then adds the gate and the
+buffers behind it, so the registers behind a deep gate arrive late. Where a gate's registers
+arrive more than 0.5 ns after the mean clock arrival on average and launch a path that fails
+setup at the tree stage, the tree step moves the gate's clock pin up its own clock path by
+that lateness, behind a dedicated buf_4, before hold repair. In this block that moves the two
+settings gates of the register file (``u_regs/u_active_gate`` and ``u_regs/u_committed_gate``),
+whose registers launch the paths into the beamformer's element sums.
 
 A ``clk`` stage has 8.695 ns. Setup uncertainty takes 0.261 ns, and the 5% derate takes about
 0.25 ns on a path of 5 ns. A scan flop's clock to output (up to 0.47 ns at the slow corner) and
@@ -520,13 +524,14 @@ cut to. Three clock limits are checked at sign-off. The registers that capture a
 arrive within 0.5 ns of their mean, and the ECO moves a late capture register of the sample
 stream up its own clock path to meet that. Clock pins must see at most 150 ps at the typical
 corner, which on these wires is about 230 ps at the slow corner (run r08), so the ECO upsizes every
-clock buffer whose sinks see more than 200 ps there. Hold is repaired with 0.08 ns of margin
-on sign-off's own extraction, and once the changes are routed, the ECO repairs clock-pin slew,
-setup (to 0.40 ns, by sizing) and hold (to 0.10 ns) again on its own extraction of the routed result,
-read with the capacitance scaling that sign-off applies at each corner. That extraction runs in
-an OpenROAD session of its own on a written copy of the database, since extraction in the ECO's
-session drops the detailed router's patches from every wire, and a layout written after it
-misses the minimum-area rules on Metal2 to Metal4 (run record r29).
+clock buffer whose sinks see more than 200 ps there. The ECO then repairs setup with 0.35 ns
+of margin and hold with 0.08 ns on sign-off's own extraction. Once the changes are routed, it
+repairs clock-pin slew, setup (to 0.40 ns, by sizing) and hold (to 0.10 ns) again on its own
+extraction of the routed result, read with the capacitance scaling that sign-off applies at
+each corner. That extraction runs in an OpenROAD session of its own on a written copy of the
+database, because extraction in the ECO's session drops the detailed router's patches from
+every wire, and a layout written from it then misses the minimum-area rules on Metal2 to
+Metal4.
 
 Floorplan
 ---------
@@ -536,8 +541,8 @@ chip's process and temperature monitor. The keep-out holds no cells and no routi
 power grid stops at its edge. The four delay-line SRAMs form a 2 x 2 block in the north-west
 corner, the two dump SRAMs sit along the south edge with their pins facing north, and the
 correlator fills the centre and east. The sample stream enters on the west edge and every
-other pin is on the south edge. Every signal pin sits where release 1.0 placed it. The
-floorplan places them from a list generated from that layout (``flow/pin_positions.tcl``),
+other pin is on the south edge. Every signal pin keeps its release 1.0 position. The
+floorplan places the pins from a list taken from that layout (``flow/pin_positions.tcl``),
 so the pin placer has none left to move, and a project check compares the final layout's pin
 table with the integration notes' table. The outline is fixed at RTL freeze from the measured area at
 53% utilization, counted as standard cells plus macros over the core less the keep-out.
@@ -545,10 +550,8 @@ table with the integration notes' table. The outline is fixed at RTL freeze from
 At ``LAGS = 32`` with full scan the placed standard cells of the frozen RTL take 1.300 mm2
 and the six SRAMs 0.461 mm2 (run r08). At 53% they need 3.322 mm2 of core outside the 0.034
 mm2 of keep-out that lies inside the core. With a 15 um margin the 4:3 die for exactly 53%
-is 2150 x 1613 um. The outline is frozen at 2144 x 1608 um, the nearest one on which the
-layout was built, where the placed design read 53.4% in run r08 and 53.2% in r14. That is
-larger than the first estimate of about 1,800 x 1,350 um, because the replica path and the
-lags came out larger on this kit than planned.
+is 2150 x 1613 um. The outline is frozen at 2144 x 1608 um, slightly smaller, where the
+placed design reads 53.4% in run r08 and 53.2% in run r14.
 
 The SRAM pins allow 0.6 ns of slew and 64 fF of load. After global placement each read
 register moves to its SRAM output pin and each driven SRAM input gets a buffer at its pin,
