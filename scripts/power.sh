@@ -58,10 +58,11 @@ else
     # Gate-level bench
     # Verilator 5.046 stops with an internal error (V3Localize) when it traces the bench's forked clock tasks. Public
     # variables at the bench's level keep them out of that step. Split functions and light C++ optimization shorten
-    # the build of the traced netlist.
-    timeout 1800 verilator --binary --timing --trace-saif --trace-underscore --public-depth 2 --output-split-cfuncs 2000 \
+    # the build of the traced netlist, which compiles about 2,500 C++ files and takes over 30 minutes on four jobs.
+    build_jobs=${POWER_BUILD_JOBS:-12}
+    timeout 3600 verilator --binary --timing --trace-saif --trace-underscore --public-depth 2 --output-split-cfuncs 2000 \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-        --top-module power_bench -j 4 --Mdir "$build/bench" +define+FUNCTIONAL \
+        --top-module power_bench -j "$build_jobs" --Mdir "$build/bench" +define+FUNCTIONAL \
         "$build/cells.v" scripts/sg13g2_slgcp_1.v "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$sram_models/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
         "$build/netlist.v" tb/cre_tb.sv scripts/power_bench.sv >"$build/bench.log" 2>&1 \
