@@ -2,7 +2,7 @@ Runs
 ====
 
 Bantry-CRE was built in a series of runs, from the first trial synthesis to the sign-off of
-releases 1.0 and 1.1 from clean checkouts, and each row here is a run
+releases 1.0, 1.1 and 1.2 from clean checkouts, and each row here is a run
 that decided something. Each
 has a run record of its own, except r02, whose figures are only those in the row. Timing is
 at the slow corner in ``func`` with 5% OCV and 3% uncertainty, from the flow's own timer
@@ -256,3 +256,21 @@ without macros, placed unless marked. Blank cells were not reached.
      - 0
      - 0 (router and KLayout deck)
      - 1.36 (sign-off)
+   * - r31 clean run of the write-race RTL, stopped in detailed routing once the late-gate change had shown its worth
+     - 27d1f60
+     - global route
+     - -0.634 (global route, after repair)
+     - -24.4
+     - +0.050
+     - 0
+     -
+     -
+   * - r32 release run of release 1.2: SIGNOFF PASS, views, then --release PASS; the power check timed out and the lag-toggle check could not run
+     - 235807f
+     - ECO, GDS, sign-off, project checks, views, release
+     - +0.571 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 1.38 (sign-off)
