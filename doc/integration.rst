@@ -9,36 +9,35 @@ its south edge. It runs on two asynchronous clocks, ``clk`` at 115 MHz and ``pcl
 The north-east corner of the outline is a keep-out for the chip's process and temperature
 monitor.
 
-The views and figures below are those of release 1.1 (commit 66b82e8), from run r30, ``make
-signoff`` from a clean checkout of that commit, which gave SIGNOFF PASS with +0.206 ns of
+The views and figures below are those of release 1.2 (commit 235807f), from run r32, ``make
+signoff`` from a clean checkout of that commit, which gave SIGNOFF PASS with +0.571 ns of
 setup slack and +0.079 ns of hold slack over both modes and the slow, typical and fast corners.
-A figure that names run r14 is release 1.0's (commit f9365c8). Sign-off's antenna check is the
-one antenna reading of the block, and it passed.
+The project's power check did not complete in that run, so the power figures are release
+1.1's, and release 1.2 is not signed off until it passes. Sign-off's antenna check is the one antenna reading of the block, and it passed.
 
-Moving from release 1.0 to 1.1
+Moving from release 1.1 to 1.2
 ------------------------------
 
-Release 1.1 keeps the outline, keep-out, ports, pin positions, pin layers and supply pins of
-release 1.0: the final layout's pins equal the pin table below (``make pin-check``, PASS on
-177 pins in r30), and the abstract equals 1.0's apart from the antenna areas that it now
-carries. A chip that used 1.0 changes only the views that it reads:
+Release 1.2 keeps the outline, keep-out, ports, pin positions, pin layers and supply pins of
+releases 1.0 and 1.1: the final layout's pins equal the pin table below (``make pin-check``,
+PASS on 177 pins in r32). A chip that used 1.1 changes the views that it reads:
 
-* Timing models and parasitics. The mean clock arrival at the registers is 4.755 ns after the
-  ``clk`` pin at the slow corner and 1.896 ns at the fast corner (5.06 and 2.03 ns in 1.0), and
-  0.846 and 0.347 ns after the ``pclk`` pin (0.95 ns slow in 1.0). The port budgets count from
-  these means, so the constraints of the ports are unchanged, but a chip tree balanced to 1.0's
-  insertion delay must be balanced again to 1.1's.
-* Netlists, GDS and abstract. The abstract carries gate and diffusion antenna areas on 177
-  pins, which 1.0's did not.
-* Margins. Hold at the block's own registers passes by +0.141 ns (slow), +0.132 ns (typical)
-  and +0.079 ns (fast) against 1.0's +0.068, +0.094 and +0.043 ns. Setup at the slow corner
-  passes by +0.206 ns against 1.0's +0.419 ns, a regression: a chip that counted on 1.0's setup
-  margin for supply droop beyond the corner's 1.08 V, or for a clock faster than 115 MHz, has
-  0.213 ns less inside the block. The limiting paths are internal (``u_regs`` to the
-  beamformer), so no port budget changes.
-* Power. Full load takes 34.50 mW of standard-cell power against 34.96 mW, idle 4.38 mW
-  against 4.43 mW and partial load 16.72 mW against 17.09 mW; the idle share rose from
-  12.67% to 12.71% because full load fell more than idle.
+* Function. When the host writes a weight or a coefficient while the replica path runs, every
+  beamformer and filter sample is formed wholly from the old or wholly from the new value, and
+  a gain written just before a block's first sample becomes that block's gain, with the
+  adaptation going on from it (Bantry-CRE specification, section Adaptive gain). A host that
+  writes these registers only while the path is off, as the interface asks, sees no change.
+* Timing models and parasitics. The mean clock arrival at the registers is 4.841 ns after the
+  ``clk`` pin at the slow corner and 1.908 ns at the fast corner (4.755 and 1.896 ns in 1.1),
+  and 0.838 and 0.345 ns after the ``pclk`` pin. The port budgets count from these means, so
+  the constraints of the ports are unchanged, but a chip tree balanced to 1.1's insertion
+  delay must be balanced again to 1.2's.
+* Margins. Setup at the slow corner passes by +0.571 ns (1.1: +0.206 ns), and hold by
+  +0.143 ns (slow), +0.139 ns (typical) and +0.079 ns (fast), against 1.1's +0.141, +0.132 and
+  +0.079 ns.
+* Power. Release 1.2's power shares were not measured (run record r32). Sign-off's own power
+  figure of the sustained workload is 33.09 mW against 1.1's 33.69 mW. The block has 1,437
+  hold cells against 1.1's 918, which add power in every workload.
 
 Outline and keep-out
 --------------------
@@ -112,7 +111,7 @@ kit's TM2.bR). The chip's own grid may pass over the keep-out, but the block giv
 nothing to connect to there.
 
 The 3% limit on static IR drop per rail covers the chip's grid and the block's together,
-because their drops add. Sign-off measured 0.053% on VSS and 0.053% on VDD in run r30 (0.068% and 0.062% in r14), with
+because their drops add. Sign-off measured 0.060% on VSS and 0.060% on VDD in run r32, with
 the TopMetal1 straps as ideal supplies, and the chip's grid down to those straps can take the
 rest.
 
@@ -139,8 +138,8 @@ derates are 0.95 early and 1.05 late on both cell and net delays. Every input wa
 an ``sg13g2_buf_4`` and every output loaded with 20 fF.
 
 The clock reaches the block's registers through its own tree. At the slow corner the mean
-arrival is 4.755 ns after the ``clk`` pin and 0.846 ns after the ``pclk`` pin, and at the fast
-corner 1.896 ns and 0.347 ns (run r30; 5.06 ns and 0.95 ns at the slow corner in run r14). The
+arrival is 4.841 ns after the ``clk`` pin and 0.838 ns after the ``pclk`` pin, and at the fast
+corner 1.908 ns and 0.345 ns (run r32). The
 port budgets below count from these mean arrivals, so the chip should balance its tree to
 the block's clock pins with these insertion delays. The Liberty models carry the exact
 timing from each pin.
@@ -190,13 +189,13 @@ the ``pclk`` flops, so no chain crosses a clock domain and none has a lockup lat
 =====  ========  ==============  ===============  ===========================
 Chain  Clock     Input           Output           Flops
 =====  ========  ==============  ===============  ===========================
-0      ``clk``   ``scan_in[0]``  ``scan_out[0]``  1,429
-1      ``clk``   ``scan_in[1]``  ``scan_out[1]``  1,429
-2      ``clk``   ``scan_in[2]``  ``scan_out[2]``  1,429
-3      ``clk``   ``scan_in[3]``  ``scan_out[3]``  1,429
-4      ``clk``   ``scan_in[4]``  ``scan_out[4]``  1,429
-5      ``clk``   ``scan_in[5]``  ``scan_out[5]``  1,429
-6      ``clk``   ``scan_in[6]``  ``scan_out[6]``  1,429
+0      ``clk``   ``scan_in[0]``  ``scan_out[0]``  1,451
+1      ``clk``   ``scan_in[1]``  ``scan_out[1]``  1,452
+2      ``clk``   ``scan_in[2]``  ``scan_out[2]``  1,452
+3      ``clk``   ``scan_in[3]``  ``scan_out[3]``  1,452
+4      ``clk``   ``scan_in[4]``  ``scan_out[4]``  1,452
+5      ``clk``   ``scan_in[5]``  ``scan_out[5]``  1,452
+6      ``clk``   ``scan_in[6]``  ``scan_out[6]``  1,452
 7      ``pclk``  ``scan_in[7]``  ``scan_out[7]``  90
 =====  ========  ==============  ===============  ===========================
 
@@ -283,8 +282,9 @@ Power
 The figures are standard-cell power at the typical corner (1.20 V, 25 C), from gate-level
 runs of the final netlist with sign-off's extraction, ``clk`` at 115 MHz. The SRAMs are given
 apart and are left out of the shares. Each workload is a run of the testbench (``sustained``,
-``idle`` and ``partial`` in Verification, section Runs), and the figures are those of run
-r30, with release 1.0's (run r14) in brackets.
+``idle`` and ``partial`` in Verification, section Runs). The figures are release 1.1's, from
+run r30, with release 1.0's (run r14) in brackets, since release 1.2's run r32 did not measure
+them.
 
 ===============  ===========================================  ===================  =============  ==================
 Workload         Activity                                     Standard cells (mW)  SRAMs (mW)     Share of full load
@@ -348,15 +348,13 @@ the mean arrival, with no procedure of the sign-off installation left in them.
 Known limits and open items
 ---------------------------
 
-* The partial share has 1.6 points of margin (48.4% against 50% in run
-  r30), after the clock-gating change made after the RTL freeze (Bantry-CRE specification,
-  section Clock gating).
-* Setup passes by 0.206 ns at the slow corner (r30), less than release 1.0's 0.419 ns, on the
-  paths from ``u_regs/active_rhcp_on`` to the beamformer's sums, whose clocks lie 0.83 ns
-  apart (run record r29).
-* Hold passes by 0.079 ns at the fast corner and 0.141 ns at the slow one (r30). The block's
-  clock insertion delay is about 4.8 ns at the slow corner and 1.9 ns at the fast one, so a
-  chip that times the block from its Liberty models must balance its own tree to it.
+* Release 1.2's idle and partial shares were not measured. Release 1.1 had 12.71% against 15%
+  and 48.4% against 50% (run r30), and release 1.2 adds 160 flops behind their own gates and
+  519 hold cells.
+* Hold passes by 0.079 ns at the fast corner and 0.143 ns at the slow one (r32), on a lag's
+  shadow capture. The block's clock insertion delay is about 4.8 ns at the slow corner and
+  1.9 ns at the fast one, so a chip that times the block from its Liberty models must balance
+  its own tree to it.
 * No capture mode has its own constraints. Capture paths are the functional paths, timed in
   ``func`` at 115 MHz, and the reset bypass is timed in ``shift`` at 25 MHz, but a capture
   cycle with ``test_mode`` at 1 and ``scan_en`` at 0 was not timed as a mode of its own.

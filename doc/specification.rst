@@ -506,7 +506,7 @@ of setup at the slow corner and 5.78 ns at the fast corner, the read paths 2.55 
 6.26 ns, and the SRAM inputs 0.32 ns and 0.13 ns of hold (run r20, at sign-off). A smaller
 lead would take hold margin from the SRAM inputs and call for hold buffers on them, while the
 setup margins leave room for the full 1.5 ns, so the lead is 1.5 ns. The insertion delay
-comes out at about 5.1 ns at the slow corner (runs r13 and r14). The port budgets count from
+comes out at about 4.8 ns at the slow corner (run r32). The port budgets count from
 the registers' mean arrival, so the ports do not see it.
 
 The tree builder balances a branch down to a clock gate and then adds the gate and the

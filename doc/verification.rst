@@ -48,12 +48,23 @@ Run                 What it covers
                     after a pause, read back over APB
 ==================  ===================================================================
 
+The ``write_race`` run has known gaps. Each weight and coefficient is swept at two offsets
+against the stream, in a steady stream only, with one non-zero weight or coefficient at a time
+and only the values +511 and -511. The gain sweeps read the gain back over APB and do not
+check the dumps, set one normalizer's AGC bit at a time, and use six block starts around the
+point where the frozen RTL lost the write, so an RTL that moves that point by two cycles or
+more fails the run's own crossing check rather than passing unchecked. The run assumes that
+settings written while the stream pauses apply before it resumes and that a weight or
+coefficient write shows within 31 samples, which the specification does not bound. Its stimulus
+comes from one seed. Sign-off's gate-level check runs it on the synthesized and the final
+netlist (run r32).
+
 Coverage and mutants
 --------------------
 
-Coverage and mutants run in CI. On the RTL of the clock-domain change they reached 98.5% of
-lines and 97.2% of branches, and caught 29 of 30 mutants over all modules and 17 of 20 in
-control logic, in the sign-off runs of r13 and r14. Four mutants survive.
+Coverage and mutants run in CI. On the RTL of release 1.2 they reach 98.5% of lines and
+97.2% of branches, and catch 29 of 30 mutants over all modules and 17 of 20 in control logic,
+in the sign-off run r32. No mutant is caught first by ``write_race``. Four mutants survive.
 For the first three we found no test at the ports that can tell them from the design:
 
 * The tap of a lag never reset. Its value is never used, because at the first dump after a
