@@ -179,10 +179,35 @@ lag-toggle check reads the activity of the power check's partial workload and fa
 the file was missing. With nothing beside it, a second build on the script's four jobs had
 compiled 4 files after 12 minutes, so it was stopped, and commit e5da660 gives the build twelve
 jobs and a time-out of 3,600 s, with nothing else changed. The power and lag-toggle checks were
-then started again in the same checkout with that script. That build spent its first 20
-minutes in Verilator and the two precompiled headers, and its result is not part of this
-record, so release 1.2's idle and partial shares and the lag-toggle count are not measured.
-Sign-off's own power check read 33.09 mW on the sustained workload (r30: 33.69 mW).
+then run again in the same checkout with that script, with nothing beside them. The build
+spent about 20 minutes in Verilator and the two precompiled headers and 10 minutes on the C++
+files, and the whole check took 44 min 34 s:
+
+.. code-block:: text
+
+   workload     std cells (mW)   SRAMs (mW)  annotated  bench
+   sustained            33.887        0.108     100.0%  PASS
+   idle                  4.205        0.002     100.0%  PASS
+   partial              16.314        0.101     100.0%  PASS
+   idle/full 12.4% (at most 15%), partial/full 48.1% (at most 50%)
+   POWER PASS
+   channel 0: 12 enabled lags, 20 disabled lags,  4560 nets examined, 0 toggles
+   channel 1:  0 enabled lags, 32 disabled lags,  7293 nets examined, 0 toggles
+   LAG TOGGLES PASS
+
+================  =============  =============  =============
+Workload          1.0 (r14)      1.1 (r30)      1.2 (r32)
+================  =============  =============  =============
+Sustained (mW)    34.96          34.50          33.89
+Idle (mW)         4.43           4.38           4.21
+Idle share        12.67%         12.71%         12.41%
+Partial (mW)      17.09          16.72          16.31
+Partial share     48.9%          48.4%          48.14%
+================  =============  =============  =============
+
+Power fell in every workload although the block holds 519 more hold cells than r30's; where
+the saving comes from was not broken down. Sign-off's own power check read 33.09 mW on the
+sustained workload (r30: 33.69 mW).
 
 Release run
 -----------

@@ -265,7 +265,7 @@ without macros, placed unless marked. Blank cells were not reached.
      - 0
      -
      -
-   * - r32 release run of release 1.2: SIGNOFF PASS, views, then --release PASS; the power check timed out and the lag-toggle check could not run
+   * - r32 release run of release 1.2: SIGNOFF PASS, views, --release PASS; power and lag toggles passed on a second run after a build time-out
      - 235807f
      - ECO, GDS, sign-off, project checks, views, release
      - +0.571 (sign-off)
